@@ -1,0 +1,532 @@
+==========================
+Silkworm-ACB specification
+==========================
+
+The accumulation buffer sits between a matrix core's reduction network and
+the vector unit of the inference NPU. Every core cycle it takes one beat of
+LANES partial sums, each an INT32 sum of INT8 products. For each layer it adds
+adjacent lanes together where the layer asks for it, and then either completes
+the sums at once or accumulates them over several passes in its banks.
+Finished sums leave through the drain as INT32 or as rounded and saturated
+INT8. The NPU has 16 matrix cores with one buffer each, so the block is
+hardened once, flat, as ``acb`` and placed 16 times.
+
+The block targets ASAP7 at 1.5 GHz with about 80,000 placed standard cells and
+16 two-port 128 x 64 SRAM macros (``fakeregfile_128x64``). What is seen at the
+ports and registers, cycle by cycle, is specified in *Silkworm-ACB interface*.
+This document covers the architecture, its sizes and margins, the floorplan
+and the power grid.
+
+Sizes
+=====
+
+LANES is the one size parameter of ``acb``. Everything else follows from it.
+
+=============================  ===============  =============================================
+Size                           At LANES = 32    Rule
+=============================  ===============  =============================================
+LANES                          32               multiple of 4 from 20 to 40, see
+                                                `Cell budget and lane count`_
+Banks                          16               LANES/2, one macro for each lane pair
+Rows                           128              7-bit row address, shared by a bank's lanes
+Bank word                      64 bits          bank k: lane 2k in [31:0], 2k+1 in [63:32]
+Storage                        16 KiB           BANKS x 128 x 64 bits
+``psum_data``, ``drain_data``  1,024 bits each  32 x LANES, lane i in bits [32i+31:32i]
+Group contexts                 4                one for each value of the 2-bit group tag
+Drain buffer                   4 results        output register and three entries
+Unfinished layers              8                accepted starts not yet reported
+Scan chains                    12               each within 10% of the mean length
+=============================  ===============  =============================================
+
+Clocks, resets and modes
+========================
+
+``clk`` runs at 1.5 GHz (666.667 ps). ``csr_clk`` runs at 750 MHz and is
+divided by two from the same source outside the block, so its rising edges
+coincide with every other rising edge of ``clk``. Both clocks are created on
+their ports with aligned waveforms, and paths between them are timed as
+ordinary synchronous paths with no synchronizer. The integrator delivers the
+two clocks within 20 ps of each other at the ports. The constraints add that
+20 ps to the uncertainty of paths between the two clocks, which gives 40 ps
+for setup and 28 ps for hold there, against 20 ps and 8 ps on every other
+path. Cells and nets carry 5% OCV derates. The clock tree balances the two
+trees to each other at the registers that cross between them.
+
+The AXI4-Lite slave, the descriptor shadow registers, IRQ_ENABLE and the
+``irq`` register are on ``csr_clk``. Everything else is on ``clk``. That
+includes the core-side CSR state (ARMED, the sticky status bits, the counters
+and the detectors that find the first core cycle of a CSR write), which is
+clocked by ``clk`` but reset by ``csr_rst_n``.
+
+Each domain has its own synchronous active-low reset. A core reset alone
+empties the pipeline, the drain buffer and the layer state, and keeps the CSR
+state. A CSR reset alone returns the AXI slave and the CSR state to their
+reset values, while a running layer continues on the descriptor it took at
+its start. Flops that face a port take their reset directly, and inner
+control flops take a copy delayed by at most one register, so a beat never
+meets a region that is still in reset. Data registers and banks have no reset.
+Minimum lengths and the exact cycles are in *Silkworm-ACB interface*,
+section Resets.
+
+Clock gating is used throughout. Every register group sits behind
+``acb_clock_gate``, a wrapper around the kit's ``ICGx1_ASAP7_75t_L``. The
+datapath registers load only for a valid beat, and the drain buffer loads
+only where ``drain_ready`` lets it.
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en``
+is 1 and both clock ports carry the 100 MHz scan clock. ``scan_en`` drives the
+clock gates' test-enable pins, which opens every gate during shift, and
+nothing else in the RTL.
+
+Pipeline
+========
+
+Cycle 0 is the cycle in which a beat sits in its ingress register.
+
+======  =====  ==============================================================
+Stage   Cycle  Work
+======  =====  ==============================================================
+S0      0      ingress register, in the lane's bit-sliced column
+S1      1      pair sums (fold 2 and 4), row from the address generator, the
+               beat's layer fields
+S2      2      sums of four (fold 4), row and write controls copied beside
+               each bank pair, read address to the macro (read at the end of
+               cycle 2)
+S3      3      bank read data registered, folded psum delayed, forwarding
+               selects computed from row compares and registered
+S4      4      operand select and 32-bit add with wrap-around
+S5      5      result register, drives the bank write port (write at the end
+               of cycle 5) or enters the drain
+S6, S7  6, 7   forwarding registers, holding the two older results and rows
+D1      6      drain shift and rounding
+D2      7      saturation and format, result reaches the drain buffer
+D3      8      drain output register, earliest cycle with ``drain_valid`` high
+======  =====  ==============================================================
+
+The bank write lands at the end of cycle 5, six edges after the edge that
+loaded the ingress register. The core's pass scheduler relies on a bound of
+eight. We leave the two spare cycles unused, because every stage added
+between the read and the write puts one more write in flight and widens the
+forwarding window.
+
+Every beat carries its valid, first-pass, last-pass and group flags, its row,
+its layer's fold, output mode and shift, and a flag on the layer's last beat,
+down the pipeline with its data. Two layers can therefore be in the pipeline
+at once, with no gap between them.
+
+Accumulation
+------------
+
+Each lane adds its folded psum to an operand and wraps the sum to 32 bits.
+The pass flags choose the operand and where the sum goes.
+
+=====  ====  ==============================  ===========
+First  Last  Operand                         Sum goes to
+=====  ====  ==============================  ===========
+1      0     zero                            bank
+0      0     stored sum (read or forwarded)  bank
+0      1     stored sum (read or forwarded)  drain
+1      1     zero                            drain
+=====  ====  ==============================  ===========
+
+A beat that writes (valid and not last) writes every lane of every bank, so
+the macro's write mask is tied high. `Fold`_ explains the lanes that carry no
+result.
+
+Forwarding window
+-----------------
+
+A beat reads its row at the end of cycle 2 and writes it at the end of
+cycle 5. Take a beat B that entered its ingress register at edge 0. It reads
+at edge 3. A beat A that entered k cycles earlier writes at edge 6 - k. For
+k = 1, 2 and 3, that write lands at edge 5, 4 or 3, which is at or after B's
+read, so B's read data misses it. These three writes are in flight. When B
+is in S4, A sits in stage 4 + k, so the three are served from S5, S6 and S7.
+The youngest match wins (S5 before S6 before S7), because it already includes
+the older ones.
+
+The case k = 3 is a read and a write of one row at the same edge. The macro
+gives undefined read data there, and the design never uses it, because the
+S7 forwarding source covers it. In S3 a copy of ``acb_forward`` beside each
+bank pair compares B's row against the rows of the three beats ahead and
+registers a one-hot select. A first-pass beat selects zero. A last-pass beat
+never writes, so it is never a forwarding source. Because every lane of a
+writing beat writes, one select serves every lane of the beat.
+
+For example, in a stream of beats to one row without first or last flags,
+every beat after the first selects S5. Each sum adds to the sum of the beat
+just before it, one beat a cycle.
+
+The S5 source is the adder's own last result, so the critical loop is the
+result register, the one-hot select and the 32-bit adder. The row compares
+run a cycle earlier, so no comparator sits in the loop. The loop must close
+in one cycle at SS (0.63 V, 100 C).
+
+==============================================  =========
+Forwarding loop at SS                           ps
+==============================================  =========
+Period                                          666.7
+Setup uncertainty                               -20
+Result register clock to QN (``SDFHx1``)        -94
+Result register setup                           -25
+5% late derate on about 550 ps of path          -28
+Clock path derate between launch and capture    -15
+Wire within the lane column                     -35
+Left for logic                                  about 450
+One-hot select and 32-bit adder                 50 + 290
+Margin                                          about 110
+==============================================  =========
+
+The bank
+--------
+
+Each bank is one ``fakeregfile_128x64`` behind ``acb_bank``. Reads are
+registered at ``rclk`` and the data is valid 218 ps after the edge, well
+inside cycle 3. Inputs have 50 ps of setup and hold. The kit's Verilog for
+this macro is single-port and ORs its writes, so we simulate with our own
+model on the Liberty's pins. It does a masked overwrite at ``wclk``, a
+registered read at ``rclk``, and returns X in every bit when a read hits the
+row that a write at the same edge writes. Contents start as X.
+
+Fold
+====
+
+The FOLD field of the layer sets the fold group size f to 1, 2 or 4 (field
+values 0, 1 and 2, with 3 acting as 2). Lane f*j is the result lane of its
+group and adds the sum of psum lanes f*j to f*j+f-1. The other lanes of the
+group are non-result lanes. They add zero to their stored sum and write it
+back unchanged, also on a first pass, and their drain slots are zero.
+
+For example, with f = 2 and psums 10, 20, 30 and 40 in lanes 0 to 3, lane 0
+adds 30 and lane 2 adds 70, while lanes 1 and 3 keep what they held.
+
+The non-result lanes write because a masked write would leave them exposed.
+If lane 1 were masked off while lane 0 of the same bank writes, a later beat
+to that row would read the bank at the write edge, the macro would return X
+for the whole word, and lane 1 would have no forwarding source to cover it.
+
+Fold groups of four take lanes 4j to 4j+3, which are banks 2j and 2j+1, so
+those two banks are placed next to each other.
+
+A four-input add does not fit one cycle at SS, so the fold takes two stages,
+pair sums in S1 and sums of four in S2. Both fit with margin.
+
+==========================  =========  ========  ======================
+Fold timing at SS (ps)      One stage  S1 pairs  S2 fours
+==========================  =========  ========  ======================
+Clock to QN                 94         94        94
+Wire                        35         35        50 (across two slices)
+4:2 compressor              130
+32-bit adder                290        290       290
+Fold select                 50         50        50
+Setup, uncertainty and OCV  75         70        70
+Total against 666.7         674        539       554
+==========================  =========  ========  ======================
+
+Address generator
+=================
+
+``acb_addrgen`` is the control-heavy unit. It keeps four contexts, one for
+each group tag, so the array can interleave up to four output tiles. A context
+holds three nested counters (i0, i1, i2), the running row, and a start row for
+levels 1 and 2. The layer gives counts COUNT0 to COUNT2 (1 to 128), strides
+STRIDE0 to STRIDE2 (0 to 127) and a base row BASE[g] for each group. A beat of
+group g takes the row
+
+   row = (BASE[g] + i0*STRIDE0 + i1*STRIDE1 + i2*STRIDE2) mod 128
+
+and then advances context g. The row is kept with 7-bit additions and no
+multiplier. An inner step adds STRIDE0 to the row. When i0 wraps, the level-1
+start row advances by STRIDE1 and the row restarts from it. When i1 wraps as
+well, the level-2 start row advances by STRIDE2, and the level-1 start row and
+the row both restart from it. When all three wrap, the context is back at its
+base, which ends a pass. An accepted start returns all four contexts to their
+bases.
+
+For example, COUNT0 = 3, STRIDE0 = 5, COUNT1 = 2, STRIDE1 = 1, COUNT2 = 1 and a
+base of 0 give these rows.
+
+=================  ====  ====  ====  ====  ====  ====  ====
+Beat               0     1     2     3     4     5     6
+=================  ====  ====  ====  ====  ====  ====  ====
+i0, i1             0, 0  1, 0  2, 0  0, 1  1, 1  2, 1  0, 0
+Level-1 start row  0     0     0     1     1     1     0
+Row                0     5     10    1     6     11    0
+=================  ====  ====  ====  ====  ====  ====  ====
+
+A single running row would have given 11 after row 10, which is why the start
+rows exist. A stream to one address is a layer with every count at 1.
+
+Layer control
+=============
+
+Software writes the next layer's descriptor into the CSR shadow registers:
+fold, output mode, shift, beats per layer, the three counts and strides, and
+four bases. It then sets ARMED. A ``layer_start`` is accepted only while ARMED
+is set and the previous layer has received all its beats. It copies the whole
+descriptor at one edge, clears ARMED and returns the contexts to their bases,
+and its first beat may arrive in the next cycle. Software writes the following
+descriptor only once it reads ARMED clear, which keeps a start from taking a
+descriptor that is half written.
+
+A start is accepted while the previous layer's tail is still in the pipeline,
+including in the cycle of that layer's last beat. Because every beat carries
+its own layer fields, the two layers never mix. At most eight layers may be
+unfinished at once, and a ninth start is refused.
+
+A layer is complete when its last beat has been written to the bank, or its
+last result has left the drain, and every older result has also left the
+drain. A result leaves when it transfers or when it is dropped. Completions
+are queued and reported in layer order, one layer for each cycle with
+``layer_done`` high, which also sets the sticky DONE bit. Several layers can
+complete in one cycle, for example one whose last result has just left and a
+later one that only accumulated, and the queue reports them in consecutive
+cycles.
+
+A refused start and a beat outside a layer are ignored, counted and flagged
+as errors.
+
+Drain
+=====
+
+In INT32 mode the sum is passed through. In INT8 mode it is shifted right
+arithmetically by SHIFT (0 to 31) with round half to even, saturated to -128
+to 127, and sign-extended into the lane's 32-bit slot, so every lane keeps its
+place on the link. ``drain_row`` and ``drain_group`` name the result.
+
+=======================  ===  ===  ====  ====  ====  =====
+INT8 example, SHIFT = 1
+=======================  ===  ===  ====  ====  ====  =====
+Sum                      5    7    -5    -7    1000  -1000
+Quotient                 2.5  3.5  -2.5  -3.5  500   -500
+Drain slot               2    4    -2    -4    127   -128
+=======================  ===  ===  ====  ====  ====  =====
+
+The buffer holds four results, the output register and three entries behind
+it, in order. ``drain_data`` comes straight from the output register.
+``drain_ready`` reaches the buffer only through clock-gate enables (one per
+bank pair and entry) and a few control flops, so it fans out to tens of loads
+rather than to the 1,024 data inputs of each entry.
+
+The array cannot stall, so the contract is on the vector unit. Counting from
+the last cycle with ``drain_valid`` low, ``drain_ready`` may be low in at most
+three cycles with ``drain_valid`` high, and only a cycle with ``drain_valid``
+low restores that allowance. A cycle with ``drain_valid`` low means the buffer
+is empty, and each ready-low cycle adds at most one result, so under the
+contract the buffer never has to hold a fifth result. A result that arrives
+while the buffer holds four and ``drain_ready`` is low is dropped, which sets
+the sticky OVERFLOW bit and advances DROP_COUNT.
+
+Registers
+=========
+
+The CSR block is an AXI4-Lite slave with a 12-bit byte address and 32-bit
+data. Its full map is in *Silkworm-ACB interface*, section Registers.
+
+===============  =============================  ==========================================
+Offset           Register                       Purpose
+===============  =============================  ==========================================
+0x000            ID                             block identifier and LANES
+0x004            CTRL                           sets ARMED
+0x008            STATUS                         DONE, OVERFLOW, ERROR (write one to clear),
+                                                ARMED, BUSY
+0x00C            IRQ_ENABLE                     enables of the sticky bits onto ``irq``
+0x010 to 0x018   DROP_COUNT, START_ERRORS,      event counters, cleared by a write
+                 BEAT_ERRORS
+0x020 to 0x030   LAYER_CFG, LAYER_BEATS,        the next layer's descriptor
+                 LOOP_COUNT, LOOP_STRIDE, BASE
+===============  =============================  ==========================================
+
+A CSR write lasts one ``csr_clk`` cycle, which is two core cycles. The core
+side acts on ARM, on clears of the sticky bits and on counter clears in the
+first of those two cycles only, and an event in that cycle wins over the
+clear. Otherwise a done event in the first cycle would be erased by the clear
+still present in the second, and ``irq`` would never rise.
+
+Port timing budgets
+===================
+
+The budgets are the specification's, and are counted from the mean clock
+arrival at the port registers. Each is the part of the period that the
+neighbouring block uses, and the rest is left to this block.
+
+==================  ==============================  ===========  ======  ======  =====
+Interface           Ports                           Clock        Budget  Inside  Edge
+==================  ==============================  ===========  ======  ======  =====
+Psum ingress        ``psum_*``                      ``clk``      300 ps  367 ps  west
+Drain               ``drain_*``                     ``clk``      267 ps  400 ps  notch
+Sideband and layer  ``layer_*``, ``rst_n``,         ``clk``      333 ps  334 ps  south
+                    ``csr_rst_n``, ``irq``
+AXI4-Lite           ``axil_*``                      ``csr_clk``  733 ps  600 ps  south
+==================  ==============================  ===========  ======  ======  =====
+
+``irq`` and ``csr_rst_n`` are launched on ``csr_clk`` but keep the 333 ps
+budget, because ``csr_rst_n`` is also sampled by core-domain flops.
+
+Every input, the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L``,
+and every output drives 4 fF. The neighbours sit next to the block: the
+reduction network against the west edge, the vector unit inside the notch and
+the NPU control along the south edge. Each drives a port from a register
+through a buffer near its own edge, and drive 4 is the size a block places
+for such a short route. On the receiving side a flop D pin or a buffer input
+is about 0.55 fF in this kit, and 20 um of route at the kit's average of
+0.17 fF/um adds 3.4 fF, which comes to about 4 fF.
+
+The longest input paths run from the west pins to the south-leg lane columns,
+about 250 um of buffered route inside the 367 ps. ``drain_ready`` enters at the
+notch's inner corner and must reach every buffer clock-gate enable within its
+400 ps. Scan ports are timed only in the shift mode.
+
+Cell budget and lane count
+==========================
+
+The requirement's 80,000 is a count of placed standard cells, after placement
+and repair, with taps and fill excluded. Placement adds hold buffers and keeps
+registers that synthesis counts differently, so LANES is set from the first
+placed count and not from the synthesized count.
+
+The two figures in the requirements, about 52,000 cells at 20 lanes and
+80,000 at 32, give about 2,330 cells for each lane and about 5,300 shared.
+After the first synthesis and placement at 32 lanes we scale the placed count
+P by that ratio, P x (5,300 + 2,330 x LANES) / 79,860, and pick the multiple
+of four whose estimate is nearest 80,000. At 40 lanes the estimate is about
+98,500 cells. The synthesized count must also stay under about 110,000 cells,
+which is what sign-off fits in one level on this machine. If 20 lanes still
+exceeds that, LANES may go below its range. The first synthesis and placement
+counts are recorded with the runs.
+
+Floorplan
+=========
+
+The outline is an L. The west leg runs the full height and holds the ingress
+pins. The notch, about a quarter of the bounding box at the northeast corner,
+holds the vector unit, and the drain pins sit on its two inner edges. Control,
+AXI4-Lite, clocks, resets and scan pins sit on the south edge.
+
+Area
+----
+
+===============================================  ======  ==========  ==========
+Item                                             Count   Each (um2)  Area (um2)
+===============================================  ======  ==========  ==========
+Scan flops (``SDFHx1``)                          13,000  0.3645      4,740
+Other cells                                      67,000  about 0.1   6,700
+Macros, 8.36 x 33.6 um                           16      280.9       4,494
+Total                                                                15,934
+L needed at 62%                                                      25,700
+L of 245 x 142 um less a 122 x 71 um notch                           26,128
+===============================================  ======  ==========  ==========
+
+The chosen L gives 61% utilization, counting cells and macros. The notch is
+8,662 um2, 25% of the bounding box. The outline is recomputed from the area of
+the first synthesis and frozen at RTL freeze, when it joins the sign-off
+limits.
+
+Banks and lanes
+---------------
+
+The west leg is 123 x 142 um and holds three columns of four banks, 41 um per
+column. The south leg is 122 x 71 um and holds two columns of two banks. Four
+banks stacked take 134.4 um of the 142 um height, and two take 67.2 um of 71.
+
+Every bank stands upright with its pins facing west, toward the ingress. Its
+slice, the logic of its two lanes, lies immediately west of it. The placement
+script puts each lane's ingress, read-data, forwarding and result registers
+in a bit-sliced column beside the bank's pins, in the bank's pin order, and
+the rest of the logic is placed around those registers. The two banks of a
+fold group of four are stacked in one column, and the fold adders sit between
+their slices.
+
+========  ========  ========================================  =================
+Banks     Lanes     Place                                     Drain edge
+========  ========  ========================================  =================
+0, 1      0 to 3    south leg, east column                    notch south edge
+2, 3      4 to 7    south leg, west column                    notch south edge
+4 to 9    8 to 19   west leg, lower two rows, pairs (4, 5),   notch south edge
+                    (6, 7), (8, 9) from west to east
+10 to 15  20 to 31  west leg, upper two rows, pairs           notch west edge
+                    (10, 11), (12, 13), (14, 15) from west
+                    to east
+========  ========  ========================================  =================
+
+The ingress pins follow bank order along the L, lane 0 at the south end of the
+west edge and lane 31 at the north end, so no two lanes' buses cross. The
+south-leg lanes sit farthest from their pins, and their ingress buses run east
+under the lower west-leg rows. The address generator, layer control and CSR
+sit at the west end of the south leg, below the notch's inner corner and near
+the south pins. The flow writes a placement note from the routed layout with
+the position of every bank and lane column.
+
+Pins
+----
+
+===========  ===========================================  ======  ================
+Edge         Pins                                         Length  Spacing
+===========  ===========================================  ======  ================
+West         ``psum_*``, 1,029 pins                       142 um  0.138 um, M4, M6
+Notch west   12 lanes of ``drain_data``, 384 pins         71 um   0.185 um, M4, M6
+Notch south  20 lanes of ``drain_data`` and the drain     122 um  0.19 um, M5, M7
+             controls, 651 pins
+South        clocks, resets, ``layer_*``, ``irq``,        245 um  loose
+             ``axil_*``, ``scan_*``, 138 pins
+===========  ===========================================  ======  ================
+
+The drain controls (``drain_valid``, ``drain_row``, ``drain_group`` and
+``drain_ready``) sit at the notch's inner corner.
+
+Power grid and layers
+=====================
+
+Signals are routed on M1 to M7. The standard-cell rails are on M1 and M2,
+sparse straps on M5 to M7 carry the current down, and M8 and M9 form the mesh.
+The M9 straps are the block's supply pins (VDD and VSS).
+
+The macros have their supply pins on M4. Straps over each bank join those pins
+and are fed from the mesh above at a pitch of 13 um or less. A strap over a
+bank that is fed only at its ends drops about 6.6% across the 33.6 um height.
+The drop of a uniformly loaded strap grows with the square of the distance
+between feeds, so a 13 um pitch gives about 6.6% x (13/33.6)^2, or 1.0%, and
+leaves about 2% for the mesh and the rails.
+
+The static drop limit is 3% per rail, measured from the block's M9 pins at the
+sustained workload's power. The NPU's grid above those pins has its own share
+and is outside that figure.
+
+Each macro counts 2.0 mW at full read and write rate, 32 mW for all sixteen.
+At 1.5 GHz that is 1.33 pJ per cycle for both ports together. The kit's
+Liberty for the macro charges 1.345 pJ on every edge of ``rclk`` and ``wclk``,
+about 6.4 pJ per cycle or 9.6 mW a bank with its pin energy. The flow and
+sign-off therefore read a copy of that Liberty made at build time in the build
+folder, never committed, whose energies give 2.0 mW. Every power figure that
+rests on that copy is an estimate, and the macro's timing has only a typical
+view.
+
+Threshold voltage
+=================
+
+Cells are LVT by default. Timing repair may use SLVT on at most 25% of the
+placed standard cells, a cap set for the product's leakage budget.
+
+Scan
+====
+
+Every flop is a scan flop (``SDFHx1``). Its QN output inverts the chain at
+each stage, so a chain's output is its input inverted once per flop. Twelve
+chains, each within 10% of the mean, are stitched by location after the first
+global placement. With about 13,000 flops the mean is about 1,080 flops and
+each chain holds 975 to 1,191. A chain that passes from the ``clk`` tree to
+the ``csr_clk`` tree, or back, does so through the kit's lockup latch, because
+the two trees differ in latency in the shift mode too. The RTL carries the
+scan ports with ``scan_in`` unread and ``scan_out`` tied low, and the stitch
+rewires them. Scan shift runs at 100 MHz, so one load of the longest chain
+takes about 12 us.
+
+Verification
+============
+
+The reference model (``model/acb_model.py``) is bit-exact and writes the
+vectors that the testbench replays. The self-checking testbench
+(``tb/acb_tb.sv``) is written from this specification and *Silkworm-ACB
+interface*, and runs on RTL and on netlists. One of its runs is a sustained
+same-address workload that measures one psum per lane per cycle and the
+ingress-to-write bound, and gives the activity for the power figures.
