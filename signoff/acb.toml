@@ -3,8 +3,41 @@ design = "design.json"
 
 related_clocks = [["clk", "csr_clk"]]
 
+[files]
+synth = "build/synth/acb.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acb_shift.sdc"]
+
+# scan ports in the functional mode, on the budget of the south edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# tester timing in scan shift, a fifth of the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drive and load of every port, clocks included, in both modes
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# build-time copy with the specification's 2.0 mW a bank (flow/macro_power_lib.py)
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/kit/fakeregfile_128x64.lib" }
 model = ["tb/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -1,0 +1,87 @@
+# Silkworm-ACB accumulation buffer
+
+LANES ?= 32
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Checks of the project's own that a sign-off run adds; the included makefiles append to it.
+OWN_CHECKS :=
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: kit synth equiv-synth early-synth early signoff ci clean FORCE
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include tests/cases/cases.mk
+
+space := $(subst ,, )
+comma := ,
+
+# Each stamp holds a hash of its inputs and is rewritten only when that changes, so a fresh checkout
+# rebuilds nothing that the build folder already holds for the same sources.
+hash_of = $(shell { echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum | cut -c1-32)
+define write_stamp
+@mkdir -p $(@D)
+@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+# bank macro Liberty with the specified power
+KIT_DIR := $(BUILD)/kit
+MACRO_LIB := $(KIT_DIR)/fakeregfile_128x64.lib
+MACRO_LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(KIT_DIR)/inputs.sha: FORCE
+	$(call write_stamp,$(call hash_of,flow/macro_power_lib.py $(MACRO_LIB_SOURCE)))
+
+$(MACRO_LIB): $(KIT_DIR)/inputs.sha
+	$(PYTHON) flow/macro_power_lib.py --source $(MACRO_LIB_SOURCE) --output $@
+
+kit: $(MACRO_LIB)
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/acb.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call write_stamp,$(call hash_of,design.json $(RTL_FILES) constraints/acb_func.sdc tools/synth.tcl tools/tools.mk flow/macro_power_lib.py,$(LANES) $(SYNTH) $(SYNTH_WORDS)))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha $(MACRO_LIB)
+	$(SYNTH) $(SYNTH_WORDS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+synth: $(NETLIST)
+
+equiv-synth: $(NETLIST)
+	$(call prove_equal,$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/equiv)
+
+# constraints against the netlist, before and after placement
+early-synth: $(NETLIST)
+	$(SIGNOFF) run signoff/acb.toml --early $(NETLIST) --out $(BUILD)/signoff/acb.early-synth -j $(THREADS)
+
+early: place
+	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
+
+# The whole sign-off, then the project's own checks, which run even where the command fails.
+signoff: kit synth final
+	status=0; \
+	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	exit $$status
+
+# continuous integration
+ci:
+	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR)
