@@ -1,0 +1,21 @@
+// Behavioural models of the kit cells that the RTL instantiates, for simulation only
+
+// Integrated clock gate: the enable is caught by a latch open while CLK is low.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
