@@ -14,7 +14,7 @@ OWN_CHECKS :=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: kit synth equiv-synth early-synth early signoff ci clean FORCE
+.PHONY: kit synth early-synth early signoff ci clean FORCE
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -59,9 +59,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha $(MACRO_LIB)
 
 synth: $(NETLIST)
 
-equiv-synth: $(NETLIST)
-	$(call prove_equal,$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/equiv)
-
 # constraints against the netlist, before and after placement
 early-synth: $(NETLIST)
 	$(SIGNOFF) run signoff/acb.toml --early $(NETLIST) --out $(BUILD)/signoff/acb.early-synth -j $(THREADS)
@@ -85,3 +82,7 @@ ci:
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR)
+
+# own checks that need the bank Liberty and the flow's folders
+include tools/equiv.mk
+include tools/xcheck.mk

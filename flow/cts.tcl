@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/2_3_place.odb
+read_timing_constraints
+set block [ord::get_db_block]
+layout_settings
+# Clock wires go on M5 and above, whose resistance is well below the platform's clock estimate.
+set_wire_rc -clock -layer M5
+run_hook cts
+
+# Bank clocks off the tree
+#
+# The tree builder gives macros a tree of their own and clocks them well ahead of the
+# registers around them, which costs hold buffers on every bank input. The bank clock pins
+# leave their nets here and join the register tree once it stands.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend bank_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -no_inverters -max_skew 30
+
+# Bank clocks on the register tree
+#
+# Each bank gets a buffer of its own at its clock pins, driven by the net that feeds the
+# nearest leaf buffer of its clock, so the bank sits at the same depth as the registers
+# of its slice.
+proc leaf_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      set deeper 0
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set deeper 1
+        }
+      }
+      if {$deeper} {
+        lappend pending $below
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+set bank_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set pins {}
+  foreach entry $bank_clocks {
+    if {[[lindex $entry 0] getInst] eq $inst} {
+      lappend pins $entry
+    }
+  }
+  set source [lindex $pins 0 1]
+  set pin_box [[lindex $pins 0 0] getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach leaf [leaf_buffers $source] {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [expr {$best eq "" ? $source : [[$best findITerm A] getNet]}]
+  set name bank_clock_$bank_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach entry $pins {
+    [lindex $entry 0] connect $net
+  }
+  incr bank_buffers
+}
+# CSR tree against the core tree
+#
+# The CSR tree has a few hundred sinks and comes out about half as deep as the core tree.
+# Buffers go in at its root until its registers see the clock when the core registers
+# that exchange data with them do, within 8 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max([llength $pins], 1)}]
+}
+
+set crossing_pins {}
+foreach {from to side} {clk csr_clk start csr_clk clk end} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    # Paths from and to ports have no register clock pin on that side.
+    if {$side eq "start"} {
+      set found [catch {get_property [lindex [get_property $path points] 0] pin} pin]
+    } else {
+      set found [catch {get_property $path endpoint_clock_pin} pin]
+    }
+    if {$found == 0 && $pin ne "" && [get_property $pin is_register_clock]} {
+      lappend crossing_pins $pin
+    }
+  }
+}
+set core_pins [lsort -unique $crossing_pins]
+set csr_pins [all_registers -clock csr_clk -clock_pins]
+set csr_net [[$block findBTerm csr_clk] getNet]
+set delay_buffers 0
+while {$delay_buffers < 16} {
+  set gap [expr {[mean_arrival $core_pins] - [mean_arrival $csr_pins]}]
+  puts [format "csr_clk tree %.1f ps ahead of the core registers it meets" $gap]
+  if {$gap < 8.0} {
+    break
+  }
+  set port_box [[$block findBTerm csr_clk] getBBox]
+  insert_buffer -net [$csr_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name csr_clock_delay_$delay_buffers -net_name csr_clock_delay_$delay_buffers \
+    -location [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMax]] + 2.0}]]
+  estimate_parasitics -placement
+  incr delay_buffers
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $results/3_cts_latency.rpt
+run_hook cts_balance
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+save_stage 3_cts
+
+report_clock_latency -digits 1 >> $results/3_cts_latency.rpt
+report_clock_skew -digits 1 >> $results/3_cts_latency.rpt
+report_tns > $results/3_cts_summary.rpt
+report_wns >> $results/3_cts_summary.rpt
+report_tns -min >> $results/3_cts_summary.rpt

@@ -1,0 +1,98 @@
+# Floorplan, placement, clock tree and routing of the accumulation buffer
+
+PNR_DIR := $(BUILD)/pnr
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_SDC := constraints/acb_flow.sdc
+FUNC_SDC := constraints/acb_func.sdc
+PLACE_DENSITY := 0.65
+PLACED_DEF := $(PNR_DIR)/2_3_place.def
+ROUTED_DEF := $(PNR_DIR)/5_route.def
+
+# Slow corner of every threshold voltage that synthesis may pick, and the bank's build-time view
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PNR_LIB_FILES = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(MACRO_LIB)
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) \
+  NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
+  PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS)
+
+FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES)
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/pins.tcl flow/power.tcl flow/slices.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: floorplan place cts route place-timing placed-picture floorplan-check slices-check
+
+# The netlist and the bank's view are named by the including makefile, after this file.
+.SECONDEXPANSION:
+
+# Each stage reruns only when the hash of its inputs changes.
+$(PNR_DIR)/floorplan.sha: FORCE
+	$(call write_stamp,$(call hash_of,$(FLOORPLAN_SCRIPTS) $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(MACRO_LIB) $(PNR_HOOKS) tools/pnr.mk,$(FLOW_SETTINGS)))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha $$(NETLIST) $$(MACRO_LIB)
+	@echo floorplan: $(PNR_DIR)/1_floorplan.log
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/place.sha: $(PNR_DIR)/floorplan.sha FORCE
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/floorplan.sha $(PLACE_SCRIPTS),$(FLOW_SETTINGS)))
+
+$(PNR_DIR)/2_3_place.odb: $(PNR_DIR)/place.sha $(PNR_DIR)/1_floorplan.odb
+	@echo place: $(PNR_DIR)/2_place.log
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/2_place.log flow/place.tcl > /dev/null
+
+place: $(PNR_DIR)/2_3_place.odb
+
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/place.sha flow/setup.tcl flow/cts.tcl,$(FLOW_SETTINGS)))
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
+	@echo cts: $(PNR_DIR)/3_cts.log
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/3_cts.log flow/cts.tcl > /dev/null
+
+cts: $(PNR_DIR)/3_cts.odb
+
+$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.sha FORCE
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl,$(FLOW_SETTINGS)))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
+	@echo route: $(PNR_DIR)/4_5_route.log
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/4_5_route.log flow/route.tcl > /dev/null
+
+route: $(PNR_DIR)/5_route.odb
+
+# functional timing at the slow corner by kind of path, and the placed cell count
+place-timing: $(PNR_DIR)/2_3_place_timing.txt
+
+$(PNR_DIR)/2_3_place_timing.txt: $(PNR_DIR)/2_3_place.odb flow/timing_report.tcl $(FUNC_SDC)
+	@echo timing: $@
+	@$(FLOW_ENV) FUNC_SDC=$(FUNC_SDC) STAGE=2_3_place $(PNR_STAGE) -log $(PNR_DIR)/2_3_place_timing.log \
+	  flow/timing_report.tcl > /dev/null
+	@cat $@
+
+# own checks of the placed design
+floorplan-check: place
+	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+	  --lef-dir $(PLATFORM_DIR)/lef --scan-chains 12
+
+# The datapath registers are held to their sites on the routed layout.
+slices-check: route
+	$(PYTHON) flow/check_slices.py --sites $(PNR_DIR)/slices.sites --def $(ROUTED_DEF)
+
+OWN_CHECKS += floorplan-check slices-check
+
+# Pictures come from OpenROAD's own viewer, which reads the DEF that each stage writes.
+PICTURE := openroad -no_splash -exit
+
+placed-picture: place
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1

@@ -1,0 +1,16 @@
+# Layout picture from a DEF, for OpenROAD's GUI in offscreen mode
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells and the top supply layers only, so the banks, the slices and the notch stand out
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_FILE)
