@@ -1,6 +1,6 @@
 # Silkworm-ACB accumulation buffer
 
-LANES ?= 32
+LANES ?= 40
 PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
@@ -86,3 +86,7 @@ clean:
 # own checks that need the bank Liberty and the flow's folders
 include tools/equiv.mk
 include tools/xcheck.mk
+
+# hand-off views, scan shift and threshold voltage share
+include tools/handoff.mk
+include tools/scan.mk
