@@ -22,11 +22,23 @@
   "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "acb_tb",
-    "files": ["tb/acb_tb.sv"],
-    "inc": [],
+    "files": ["tb/acb_tb_ref.sv", "tb/acb_tb.sv"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=layers",
+      "+test=drain",
+      "+test=stale",
+      "+test=csr",
+      "+test=resets",
+      "+test=model +cases=mixed,same_row",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/acb_model.py",
