@@ -719,7 +719,7 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     run = commands.add_parser("run", help="replay a case directory and compare its expected results")
     run.add_argument("case_dir")
-    run.add_argument("--lanes", type=int, default=32)
+    run.add_argument("--lanes", type=int, default=40)
     commands.add_parser("selftest", help="check the model on worked examples")
     args = parser.parse_args(argv)
 

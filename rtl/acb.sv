@@ -4,7 +4,7 @@
 // the register file run beside the datapath and hand each beat its row and layer
 // fields at S1.
 module acb #(
-  parameter int LANES = 32
+  parameter int LANES = 40
 ) (
   input  logic                clk,
   input  logic                csr_clk,
