@@ -9,12 +9,18 @@ reported each fault with its failing case. A second review of the port and
 layer rules found five more (R). Every fix below is in *Silkworm-ACB
 specification* and *Silkworm-ACB interface*.
 
-Tests are runs of the testbench, ``tb/acb_tb.sv`` with ``+test=NAME``, and
-runs are records in ``runs/``. Entries marked (planned) do not exist yet.
+The failing cases are quoted as the reviewers gave them, at 32 lanes. Tests
+are runs of the testbench, ``tb/acb_tb.sv`` with ``+test=NAME``. Its runs are
+``workload``, ``formats``, ``layers``, ``drain``, ``stale``, ``csr``,
+``resets``, ``model`` (the model's vector cases ``mixed`` and ``same_row``)
+and ``random`` with seeds 1 to 3, the third with resets. Checks of our own are
+make targets, among them ``make model`` and ``make model-faults`` for the
+Murphi models of forwarding and layer control. Run records are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 23
+   :widths: 5 30 9 27 29
 
    * - ID
      - Failing case
@@ -28,8 +34,9 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - serious
      - A start row for levels 1 and 2 in each context. A wrap restarts the
        row from the advanced start row.
-     - ``model``, ``random`` (planned): two- and three-level loops, non-zero
-       strides, wrap past row 127
+     - ``formats``: rows 0, 5, 10, 1, 6, 11, a three-level loop wrapping past
+       row 127 and four interleaved groups. ``model`` (``mixed``) and
+       ``random`` seeds 1 to 3
    * - O2
      - Layer A's last beat in cycle 0 and B's start in cycle 1. A counts as
        busy until its last result leaves the drain, so B's start is refused
@@ -38,8 +45,10 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - Each beat carries its fold, mode, shift and last-beat flag. A start is
        accepted once the previous layer's beats are in, and ``layer_done``
        follows layer order.
-     - ``layers`` (planned): back-to-back layers with different fold, mode
-       and shift, no gap, every result and the lane rate
+     - ``layers``: seven layers with different fold, mode and shift, starts
+       with the last beat and during the tail. ``workload``: lane rate 1.0
+       across three layers back to back. ``make model``: a start in the cycle of the
+       previous layer's last beat
    * - O3
      - The kit's bank model is single-port and ORs its writes, so a first
        pass of 1 over a stale 2 reads back 3, and the netlist does not
@@ -47,24 +56,30 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - moderate
      - Own model on the Liberty's pins: masked overwrite, registered read, X
        on a same-row read at a write edge.
-     - ``fold_format`` (fold-2 first pass over stale rows), ``forwarding``
-       and ``workload`` (same-row streams) (planned)
+     - ``stale``: folded first passes over stale rows, read 1 to 5 cycles
+       behind the last write. ``workload`` and ``model`` (``same_row``):
+       same-row streams. ``make model``: the same-edge read never reaches
+       the adder. ``make model-faults``: no S7 forward and oldest forward
+       first are found. ``make xcheck-netlist``: the netlist on our bank
+       model
    * - O4
      - With a two-entry drain buffer, one ready-low cycle in a single-pass
        fold-1 layer fills it for good, and a second drops a result.
      - moderate
      - A buffer of four and a limit on the vector unit of three ready-low
        cycles. Drops are flagged and counted.
-     - ``drain_contract`` (planned): at the limit no drop, one cycle past it
-       one drop, OVERFLOW and DROP_COUNT
+     - ``drain``: three ready-low cycles together or apart with no drop,
+       four with one drop, OVERFLOW and DROP_COUNT. ``make model``: the
+       buffer full within the contract. ``make model-faults``: a buffer of
+       three results is found
    * - L1
      - A clear lasts two core cycles. A done event in the first sets DONE and
        the clear still high in the second erases it, so ``irq`` never rises.
      - serious
      - The core side applies a clear in the first core cycle only, and an
        event in that cycle wins.
-     - ``csr`` (planned): done and overflow events in each core cycle of a
-       clear
+     - ``csr``: clears of DONE and OVERFLOW against their events from two
+       cycles before to two after the clear's first core cycle
    * - L2
      - With a two-stage reset pipeline, a start and beats in the first three
        cycles after ``rst_n`` rises vanish, and for three cycles after it falls
@@ -74,9 +89,10 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - Port-facing flops take the reset directly, inner copies are at most
        one register deep, and the exact cycles and minimum lengths are
        specified.
-     - ``resets`` (planned): each reset alone in mid-traffic, an access in the
-       first cycle after it, both at minimum length, alone and together, from
-       a random state
+     - ``resets``: each reset alone in mid-traffic, a start and an AXI access
+       in the first cycle after it, both at minimum length, alone and
+       together. ``random`` seed 3 with resets. ``make xcheck``: control
+       outputs known after reset, on the RTL and the netlist
    * - L3
      - ``rst_n`` released before ``csr_rst_n`` and a start at cycle 5 take
        reset values, and a beat count of 0 blocks the block. A start between
@@ -84,24 +100,28 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - serious
      - ARMED, set by software after the last write, consumed by a start and
        cleared by ``csr_rst_n``. A start without it is refused and counted.
-     - ``csr``, ``resets`` (planned): start with ARMED clear, CSR reset
-       between descriptor writes, start in every cycle of a write sequence
+     - ``csr``: a start with ARMED clear, a start in every cycle of a
+       descriptor write sequence, a CSR reset between descriptor writes.
+       ``resets``: ``rst_n`` released before ``csr_rst_n``
    * - L4
      - DONE from layer N survives a CSR reset alone while N+1 runs, so a
        re-enabled interrupt fires at once.
      - moderate
      - Status bits and counters are reset by ``csr_rst_n`` and not by
        ``rst_n``.
-     - ``resets`` (planned): CSR reset with DONE and OVERFLOW set while a
-       layer runs, core reset after an overflow
+     - ``resets``: a CSR reset with DONE and OVERFLOW set while a layer runs,
+       a core reset after an overflow
    * - B1
      - 13,000 scan flops at 0.3645 um2 take 4,740 of the plan's 9,000 um2,
        leaving 0.064 um2 per other cell against about 0.1. About 11,500 um2
        fills 71% of the planned 22,500 um2 L.
      - serious
      - Outline sized from 11,500 um2, 245 x 142 um with a 122 x 71 um notch,
-       and recomputed from the first synthesis.
-     - First synthesis area and placed utilization of the L (planned)
+       and recomputed from the first synthesis. At 40 lanes it is
+       252.72 x 145.80 um with a 126.36 x 72.36 um notch.
+     - First synthesis and placement at 40 lanes, see ``runs/``.
+       ``make floorplan-check``: utilization of the L at 62% within two
+       points
    * - B2
      - The macro's Liberty charges 1.345 pJ on each ``rclk`` and ``wclk``
        edge, about 9.6 mW a bank and 154 mW for sixteen, against the 32 mW
@@ -109,7 +129,7 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - serious
      - A build-time copy of the Liberty whose energies give 2.0 mW, never
        committed. Power figures on it are estimates.
-     - Sign-off power report with each bank's power (planned)
+     - Sign-off power and IR checks, see ``runs/``
    * - B3
      - A strap over a bank fed only at its ends drops about 6.6% across
        33.6 um. The 3% is also all of the requirement, with nothing left for
@@ -117,14 +137,17 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - moderate
      - Straps over each bank fed from above at 13 um or less. The 3% is
        measured from the block's M9 pins.
-     - Sign-off drop figure and voltage map (planned)
+     - Sign-off power and IR checks, see ``runs/``
    * - B4
      - Clock to QN 94, wire 35, 4:2 compressor 130, adder 290 and select
        50 ps need 674 ps with OCV, setup and uncertainty, against 666.7 ps.
      - moderate
-     - Pair sums in S1 and sums of four in S2, so the write still lands six
-       edges after ingress.
-     - Placed timing at SS with the fold paths' slack (planned)
+     - Psums registered beside the fold unit in S2, pair sums in S3, and the
+       sum of four added into the lane's S4 addend register at the end of
+       cycle 3, so the write still lands six edges after ingress.
+     - ``make place-timing``: slack at SS by kind of path, and the final
+       timing, see ``runs/``. ``make slices-check``: lane registers within
+       2 um of their sites
    * - B5
      - The 80,000 is placed cells, and placement adds hold buffers and kept
        registers, so LANES set from the synthesized count can pick the wrong
@@ -132,7 +155,8 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - moderate
      - LANES from the first placed count, and the synthesized count held
        under about 110,000.
-     - First synthesis and placement counts (planned)
+     - First placement counts at 32 and 40 lanes and the synthesized count
+       at 40, see ``runs/``
    * - R1
      - Three ready-low cycles fill the buffer to four. A one-cycle gap in
        results drains one, and under the old per-burst rule the next burst
@@ -142,7 +166,11 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - The contract is stated on port signals: at most three ready-low cycles
        with ``drain_valid`` high, restored only by a cycle with
        ``drain_valid`` low.
-     - ``drain_contract`` (planned): ready-low patterns across gaps in results
+     - ``drain``: three ready-low cycles, a one-cycle gap, three more (two
+       drops), and the same with an empty buffer between (no drop).
+       ``random``: ``drain_ready`` under the contract. ``make model``: no
+       drop in a burst that kept the contract. ``make model-faults``: a
+       buffer of three results is found
    * - R2
      - Both clocks are created on their ports with aligned edges, so any
        skew between the two ports at the top level goes untimed and can
@@ -151,15 +179,16 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - The integrator keeps the two ports within 20 ps, and the constraints
        add 20 ps to setup and hold uncertainty between the clocks.
      - Sign-off timing of the paths between ``clk`` and ``csr_clk`` at every
-       corner (planned)
+       corner, see ``runs/``
    * - R3
      - A layer whose last result is dropped never sees it leave the drain, so
        ``layer_done`` never comes and software waits for ever.
      - serious
      - A dropped result counts as having left. ``layer_done`` stays in
        layer order.
-     - ``drain_contract`` (planned): a dropped last result, then its
-       ``layer_done``
+     - ``drain``: a layer's last result dropped, then its ``layer_done``.
+       ``make model``: the liveness property. ``make model-faults``: a
+       dropped result that completes nothing is found
    * - R4
      - With fold 2, lane 0 of a bank writes while lane 1 is masked. A beat
        three cycles later reads the row at the write edge, the whole word is
@@ -167,13 +196,24 @@ runs are records in ``runs/``. Entries marked (planned) do not exist yet.
      - serious
      - Every lane of a writing beat writes. Non-result lanes add zero to
        their sum and write it back, also on a first pass, and are forwarded.
-     - ``fold_format``, ``forwarding`` (planned): fold 2 and 4 at distance
-       three, non-result lanes unchanged
+     - ``stale``: fold 2 and 4 with a reader 1 to 5 cycles behind.
+       ``formats`` and ``model`` (``same_row``): non-result lanes unchanged.
+       ``make model``: the second lane of a fold group.
+       ``make model-faults``: a non-result lane that does not write is found
    * - R5
      - A layer whose last result has just left and a later accumulate-only
        layer complete in one cycle, and a single pulse cannot report both.
      - serious
      - One layer for each cycle with ``layer_done`` high, completions queued
        in order, at most eight unfinished, a ninth start refused and counted.
-     - ``layers`` (planned): several completions in one cycle, eight
-       unfinished layers and a refused ninth start
+     - ``drain``: four accumulate-only layers behind a held result, reported
+       one a cycle, and eight unfinished layers with a refused ninth start.
+       ``make model``: two layers completing in one cycle.
+       ``make model-faults``: a written last beat that completes at once and
+       a slot freed a cycle late are found
+
+Three checks cover what the review did not raise. ``make equiv`` proves the
+newest netlist equivalent to the RTL, with ``scan_en`` held low on a layout
+netlist. ``make scan-sim`` shifts through all twelve chains of the final
+layout in simulation, and ``make vt-share`` holds SLVT to 25% of the standard
+cells.

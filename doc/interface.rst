@@ -4,7 +4,7 @@ Silkworm-ACB interface
 
 This is what ``acb`` shows at its ports and registers, cycle by cycle. The
 architecture behind it is in *Silkworm-ACB specification*. Widths are given
-for LANES = 32, and every bus that carries lanes scales with LANES.
+for LANES = 40, and every bus that carries lanes scales with LANES.
 
 Every port is sampled or launched at the rising edge of its clock. A signal
 presented in a cycle is sampled at the edge that ends that cycle, which we
@@ -26,14 +26,14 @@ Port               Dir  Width    Clock        Edge         Budget
 ``psum_first``     in   1        ``clk``      west         300 ps
 ``psum_last``      in   1        ``clk``      west         300 ps
 ``psum_group``     in   2        ``clk``      west         300 ps
-``psum_data``      in   1,024    ``clk``      west         300 ps
+``psum_data``      in   1,280    ``clk``      west         300 ps
 ``layer_start``    in   1        ``clk``      south        333 ps
 ``layer_done``     out  1        ``clk``      south        333 ps
 ``drain_valid``    out  1        ``clk``      notch        267 ps
 ``drain_ready``    in   1        ``clk``      notch        267 ps
 ``drain_row``      out  7        ``clk``      notch        267 ps
 ``drain_group``    out  2        ``clk``      notch        267 ps
-``drain_data``     out  1,024    ``clk``      notch        267 ps
+``drain_data``     out  1,280    ``clk``      notch        267 ps
 ``irq``            out  1        ``csr_clk``  south        333 ps
 ``axil_awvalid``   in   1        ``csr_clk``  south        733 ps
 ``axil_awready``   out  1        ``csr_clk``  south        733 ps
@@ -100,6 +100,13 @@ M[r][l] as seen by a beat includes the writes of every earlier beat, however
 close. Results leave in the order of their beats. Bank contents start
 undefined and are not reset, so every row must begin with a first-pass beat.
 
+Each beat uses the fold, output mode and shift of its own layer. A row may
+stay open across a layer boundary, and its result then takes the fold and
+format of the layer of its last pass. The sequencer must send each row's
+passes in order. A first pass to a row whose sum is still open, or a middle or
+last pass to a row without one, is the sequencer's error, which the block
+neither detects nor counts. The rules above still give the result.
+
 In INT32 mode the formatted value is the new value itself. In INT8 mode it is
 the new value divided by 2^SHIFT, rounded to the nearest integer with ties to
 even, limited to -128 to 127 and sign-extended to 32 bits.
@@ -127,14 +134,15 @@ beat presented in cycle c. It is accepted when all of these hold in cycle c+1:
 * fewer than eight layers are unfinished.
 
 A layer is unfinished from its accepted start up to and including the cycle in
-which ``layer_done`` reports it. At the closing edge of cycle c+1 an accepted
-start copies every descriptor field as it stood before that edge, clears
-ARMED, and returns the four group contexts to their bases. Beats presented from
-cycle c+1 on belong to the new layer, and a beat presented in cycle c belongs
-to the old layer or is outside a layer. A start that is not accepted is
-refused. It is ignored apart from START_ERRORS advancing and ERROR being set at
-the closing edge of cycle c+1, and it leaves ARMED and the running layer as
-they were.
+which ``layer_done`` reports it, so it keeps its place among the eight until
+the edge that ends that cycle. The sequencer must count a report at the same
+edge. At the closing edge of cycle c+1 an accepted start copies every
+descriptor field as it stood before that edge, clears ARMED, and returns the
+four group contexts to their bases. Beats presented from cycle c+1 on belong
+to the new layer, and a beat presented in cycle c belongs to the old layer or
+is outside a layer. A start that is not accepted is refused. It is ignored
+apart from START_ERRORS advancing and ERROR being set at the closing edge of
+cycle c+1, and it leaves ARMED and the running layer as they were.
 
 Completion and ``layer_done``
 -----------------------------
@@ -144,20 +152,27 @@ layer becomes complete in cycle k, the later of these two:
 
 * the cycle whose closing edge writes the layer's last beat (its cycle 5), or,
   if that beat has the last-pass flag, the cycle in which its result leaves,
-* the cycle in which the last result older than that beat leaves, if any
-  was still in the block.
+* the cycle in which the youngest result ahead of that beat leaves, if one
+  is still in the block.
 
 ``layer_done`` is then high in exactly one cycle for that layer, in cycle k+1,
 k+2 or k+3, or later only while earlier completions are still waiting to be
-reported. Layers are reported in the order of their starts, one layer in each
-cycle with ``layer_done`` high, so consecutive high cycles report separate
-layers. Each report sets DONE at its closing edge. A layer whose beats have not
-all arrived never completes, and only a core reset discards it.
+reported. The present RTL reports in cycle k+2 when no report waits, but the
+neighbours may rely only on the range. Layers are reported in the order of
+their starts, one layer in each cycle with ``layer_done`` high, so consecutive
+high cycles report separate layers. Each report sets DONE at its closing edge.
+A layer whose beats have not all arrived never completes, and only a core
+reset discards it.
 
 For example, layer A ends with a last pass and layer B, started right after
 it, only accumulates. If A's last result waits in the drain until B's last
 write has landed, both complete in the cycle in which that result transfers,
 and ``layer_done`` is high for A and then for B in the next cycle.
+
+A dropped result leaves in the cycle of its drop, but the four results ahead
+of it are still in the buffer. A layer that waits on it therefore completes
+when the youngest of those leaves, together with any later layer that waits
+on that one.
 
 Drain
 =====
@@ -204,8 +219,9 @@ edge, where ``axil_rvalid`` rises. ``axil_rdata`` and ``axil_rresp`` hold until
 the response is accepted. Reads and writes proceed independently, one of each
 at a time. A read whose read edge is a write edge returns the old value.
 
-Mapped offsets answer OKAY (2'b00). Any other offset answers DECERR (2'b11),
-reads 0 and ignores the write.
+Mapped offsets answer OKAY (2'b00). Any other offset, which is 0x01C and
+every offset above 0x030, answers DECERR (2'b11), reads 0 and ignores the
+write.
 
 ``irq`` is a ``csr_clk`` register. At every ``csr_clk`` edge it loads the OR of
 the three sticky bits, each ANDed with its enable in IRQ_ENABLE. It rises at
@@ -220,7 +236,7 @@ All reset values are 0 except ID. Reserved bits read 0 and ignore writes.
 Offset  Register      Bits     Field       Access      Meaning
 ======  ============  =======  ==========  ==========  =====================================
 0x000   ID            [31:8]   IDENT       RO          0xACB001
-0x000                 [7:0]    LANES       RO          LANES (0x20), so ID reads 0xACB00120
+0x000                 [7:0]    LANES       RO          LANES (0x28), so ID reads 0xACB00128
 0x004   CTRL          [0]      ARM         RW1S        reads ARMED, a 1 sets it
 0x008   STATUS        [0]      DONE        W1C         a layer was reported
 0x008                 [1]      OVERFLOW    W1C         a result was dropped
@@ -254,15 +270,22 @@ whole counter, whatever its data and strobes. Counters count at
 the edge of their event and wrap at 16 bits.
 
 ARMED lives in a core-domain flop. It is set by CTRL.ARM and cleared by an
-accepted start and by ``csr_rst_n``. The sticky bits and counters take their
-events at these ``clk`` edges, and the event's cycle is the one that ends
-there:
+accepted start and by ``csr_rst_n``. When AW and W complete their handshakes
+at the same edge, the write edge is the next ``csr_clk`` edge, two core cycles
+later, and the strobe's first core cycle is the third core cycle after the
+handshake edge. A start presented in that cycle is decided in the next, on the
+new ARMED, and is the earliest that is accepted. The sticky bits and counters
+take their events at these ``clk`` edges, and the event's cycle is the one
+that ends there:
 
 * DONE, at the closing edge of a cycle with ``layer_done`` high,
 * ERROR and START_ERRORS, at the closing edge of a refused start's decision
   cycle,
 * ERROR and BEAT_ERRORS, at the closing edge of a refused beat's cycle 0,
-* OVERFLOW and DROP_COUNT, at the closing edge of the cycle after a drop.
+* OVERFLOW and DROP_COUNT, at the closing edge of the cycle after a drop,
+  because the drop is registered first. A clear whose first core cycle is
+  the cycle right after a drop therefore leaves OVERFLOW set, or DROP_COUNT
+  at 1.
 
 Core-side state is read by the CSR side as levels.
 

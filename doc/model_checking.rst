@@ -90,7 +90,7 @@ an error:
    * - Drain transfer
      - The output register holds a result.
 
-The neighbours keep these rules, which the interface description must state:
+The neighbours keep these rules, which *Silkworm-ACB interface* states:
 
 * Software arms only once it reads ARMED clear, and only then lets the sequencer start.
 * The sequencer starts only on an armed descriptor, once it has sent the previous layer's last
@@ -165,7 +165,8 @@ were made.
 Decisions
 ---------
 
-The specification left these open, and the models fix them:
+The specification left these open. The models fixed them, and *Silkworm-ACB interface* now
+states them.
 
 * A layer keeps its slot among the eight unfinished layers until the edge that ends the cycle in
   which its ``layer_done`` is high. The sequencer counts the same way, so a ``layer_done`` in the

@@ -12,7 +12,8 @@ INT8. The NPU has 16 matrix cores with one buffer each, so the block is
 hardened once, flat, as ``acb`` and placed 16 times.
 
 The block targets ASAP7 at 1.5 GHz with about 80,000 placed standard cells and
-16 two-port 128 x 64 SRAM macros (``fakeregfile_128x64``). What is seen at the
+one two-port 128 x 64 SRAM macro (``fakeregfile_128x64``) for each pair of
+lanes, 20 at the chosen 40 lanes. What is seen at the
 ports and registers, cycle by cycle, is specified in *Silkworm-ACB interface*.
 This document covers the architecture, its sizes and margins, the floorplan
 and the power grid.
@@ -23,15 +24,15 @@ Sizes
 LANES is the one size parameter of ``acb``. Everything else follows from it.
 
 =============================  ===============  =============================================
-Size                           At LANES = 32    Rule
+Size                           At LANES = 40    Rule
 =============================  ===============  =============================================
-LANES                          32               multiple of 4 from 20 to 40, see
+LANES                          40               multiple of 4 from 20 to 40, see
                                                 `Cell budget and lane count`_
-Banks                          16               LANES/2, one macro for each lane pair
+Banks                          20               LANES/2, one macro for each lane pair
 Rows                           128              7-bit row address, shared by a bank's lanes
 Bank word                      64 bits          bank k: lane 2k in [31:0], 2k+1 in [63:32]
-Storage                        16 KiB           BANKS x 128 x 64 bits
-``psum_data``, ``drain_data``  1,024 bits each  32 x LANES, lane i in bits [32i+31:32i]
+Storage                        20 KiB           BANKS x 128 x 64 bits
+``psum_data``, ``drain_data``  1,280 bits each  32 x LANES, lane i in bits [32i+31:32i]
 Group contexts                 4                one for each value of the 2-bit group tag
 Drain buffer                   4 results        output register and three entries
 Unfinished layers              8                accepted starts not yet reported
@@ -87,13 +88,16 @@ Cycle 0 is the cycle in which a beat sits in its ingress register.
 Stage   Cycle  Work
 ======  =====  ==============================================================
 S0      0      ingress register, in the lane's bit-sliced column
-S1      1      pair sums (fold 2 and 4), row from the address generator, the
+S1      1      psum delayed in the lane, row from the address generator, the
                beat's layer fields
-S2      2      sums of four (fold 4), row and write controls copied beside
-               each bank pair, read address to the macro (read at the end of
-               cycle 2)
-S3      3      bank read data registered, folded psum delayed, forwarding
-               selects computed from row compares and registered
+S2      2      psums of each group of four registered beside its fold unit
+               with copies of the fold flags, row and write controls copied
+               beside each bank pair, read address to the macro (read at the
+               end of cycle 2)
+S3      3      pair sums registered (fold 2 and 4), sum of four (fold 4)
+               added on the way into the lane's addend register, bank read
+               data registered, forwarding selects computed from row compares
+               and registered
 S4      4      operand select and 32-bit add with wrap-around
 S5      5      result register, drives the bank write port (write at the end
                of cycle 5) or enters the drain
@@ -208,20 +212,27 @@ for the whole word, and lane 1 would have no forwarding source to cover it.
 Fold groups of four take lanes 4j to 4j+3, which are banks 2j and 2j+1, so
 those two banks are placed next to each other.
 
-A four-input add does not fit one cycle at SS, so the fold takes two stages,
-pair sums in S1 and sums of four in S2. Both fit with margin.
+A four-input add does not fit one cycle at SS, so the fold is spread over
+cycles 1 to 3. In S1 each lane only delays its psum, which gives the psums a
+whole cycle to reach the fold unit between the group's two slices. There the
+four psums are registered at the end of cycle 1 (S2), together with the unit's
+own copies of the fold flags, so that the beat's one fold register does not
+drive the selects of every adder in the block. The pair sums are registered at
+the end of cycle 2 (S3). In cycle 3 the sum of four is formed on the way back
+into each lane's S4 addend register, which loads at the end of cycle 3 beside
+the read data. The bank write still lands six edges after ingress.
 
-==========================  =========  ========  ======================
-Fold timing at SS (ps)      One stage  S1 pairs  S2 fours
-==========================  =========  ========  ======================
-Clock to QN                 94         94        94
-Wire                        35         35        50 (across two slices)
+==========================  =========  ==============  ======================
+Fold timing at SS (ps)      One stage  Cycle 2, pairs  Cycle 3, fours
+==========================  =========  ==============  ======================
+Clock to QN                 94         94              94
+Wire                        35         35              50 (across two slices)
 4:2 compressor              130
-32-bit adder                290        290       290
-Fold select                 50         50        50
-Setup, uncertainty and OCV  75         70        70
-Total against 666.7         674        539       554
-==========================  =========  ========  ======================
+32-bit adder                290        290             290
+Fold select                 50         50              50
+Setup, uncertainty and OCV  75         70              70
+Total against 666.7         674        539             554
+==========================  =========  ==============  ======================
 
 Address generator
 =================
@@ -306,7 +317,7 @@ The buffer holds four results, the output register and three entries behind
 it, in order. ``drain_data`` comes straight from the output register.
 ``drain_ready`` reaches the buffer only through clock-gate enables (one per
 bank pair and entry) and a few control flops, so it fans out to tens of loads
-rather than to the 1,024 data inputs of each entry.
+rather than to the 1,280 data inputs of each entry.
 
 The array cannot stall, so the contract is on the vector unit. Counting from
 the last cycle with ``drain_valid`` low, ``drain_ready`` may be low in at most
@@ -389,68 +400,83 @@ The two figures in the requirements, about 52,000 cells at 20 lanes and
 80,000 at 32, give about 2,330 cells for each lane and about 5,300 shared.
 After the first synthesis and placement at 32 lanes we scale the placed count
 P by that ratio, P x (5,300 + 2,330 x LANES) / 79,860, and pick the multiple
-of four whose estimate is nearest 80,000. At 40 lanes the estimate is about
-98,500 cells. The synthesized count must also stay under about 110,000 cells,
-which is what sign-off fits in one level on this machine. If 20 lanes still
-exceeds that, LANES may go below its range. The first synthesis and placement
-counts are recorded with the runs.
+of four whose estimate is nearest 80,000. The synthesized count must also stay
+under about 110,000 cells, which is what sign-off fits in one level on this
+machine.
+
+The first placement at 32 lanes gave P = 50,657 standard cells, well short of
+the 79,860 that the rule assumes there. The rule then estimates about 62,500 cells at 40 lanes,
+and a trial placement at 40 lanes gave about 62,800. Every lane count in the
+range falls short of 80,000, and 40, the top of the range, comes nearest, so
+LANES is 40. Synthesis at 40 lanes gives 58,190 standard cells, 20,815 of them
+flops, well under the 110,000. The placement runs that set these counts are
+recorded in ``runs/``.
 
 Floorplan
 =========
 
-The outline is an L. The west leg runs the full height and holds the ingress
-pins. The notch, about a quarter of the bounding box at the northeast corner,
-holds the vector unit, and the drain pins sit on its two inner edges. Control,
-AXI4-Lite, clocks, resets and scan pins sit on the south edge.
+The outline is an L of 252.72 x 145.80 um with a 126.36 x 72.36 um notch at
+the northeast corner, half the box's width and height. The west leg runs the
+full height and holds the ingress pins. The notch holds the vector unit, and
+the drain pins sit on its two inner edges. Control, AXI4-Lite, clocks, resets
+and scan pins sit on the south edge.
 
 Area
 ----
 
-===============================================  ======  ==========  ==========
-Item                                             Count   Each (um2)  Area (um2)
-===============================================  ======  ==========  ==========
-Scan flops (``SDFHx1``)                          13,000  0.3645      4,740
-Other cells                                      67,000  about 0.1   6,700
-Macros, 8.36 x 33.6 um                           16      280.9       4,494
-Total                                                                15,934
-L needed at 62%                                                      25,700
-L of 245 x 142 um less a 122 x 71 um notch                           26,128
-===============================================  ======  ==========  ==========
+The figures are those of the synthesized netlist at 40 lanes, with every flop
+counted at the size of its scan flop.
 
-The chosen L gives 61% utilization, counting cells and macros. The notch is
-8,662 um2, 25% of the bounding box. The outline is recomputed from the area of
-the first synthesis and frozen at RTL freeze, when it joins the sign-off
-limits.
+=======================================================  ======  ==========  ==========
+Item                                                     Count   Each (um2)  Area (um2)
+=======================================================  ======  ==========  ==========
+Scan flops (``SDFHx1``)                                  20,815  0.3645      7,587
+Other cells                                              37,375  about 0.1   3,775
+Macros, 8.36 x 33.6 um                                   20      280.9       5,618
+Total                                                                        16,980
+L needed at 62%                                                              27,387
+L of 252.72 x 145.80 um less a 126.36 x 72.36 um notch                       27,703
+=======================================================  ======  ==========  ==========
+
+The L gives 61% utilization, counting cells and macros. The notch is
+9,143 um2, 25% of the bounding box. The floorplan script derives the outline
+from the netlist's area at 62%, with an aspect ratio of about 1.73 and at
+least the height of four stacked banks, and snaps it to 1.08 um. The
+floorplan check holds the placed L to 62% within two points and the notch to
+20 to 30% of the box.
 
 Banks and lanes
 ---------------
 
-The west leg is 123 x 142 um and holds three columns of four banks, 41 um per
-column. The south leg is 122 x 71 um and holds two columns of two banks. Four
-banks stacked take 134.4 um of the 142 um height, and two take 67.2 um of 71.
+The west leg is 126.36 x 145.80 um and holds four columns of four banks,
+27.27 um per column, with a 16.2 um channel between the last column and the
+notch for the drain logic of the upper banks. The south leg, under the notch,
+is 126.36 x 73.44 um and holds two columns of two banks. Four banks stacked
+take 134.4 um of the 145.8 um height, and two take 67.2 um of 73.44.
 
 Every bank stands upright with its pins facing west, toward the ingress. Its
 slice, the logic of its two lanes, lies immediately west of it. The placement
 script puts each lane's ingress, read-data, forwarding and result registers
 in a bit-sliced column beside the bank's pins, in the bank's pin order, and
-the rest of the logic is placed around those registers. The two banks of a
-fold group of four are stacked in one column, and the fold adders sit between
-their slices.
+the rest of the logic is placed around those registers. Counting along the L
+from the far end of the south leg, the banks fill the south leg and then snake
+row by row up the west leg, so the two banks of a fold group of four are
+always neighbours, stacked in the south leg and side by side in the west leg,
+and a fold unit reaches across no more than two slices.
 
-========  ========  ========================================  =================
-Banks     Lanes     Place                                     Drain edge
-========  ========  ========================================  =================
-0, 1      0 to 3    south leg, east column                    notch south edge
-2, 3      4 to 7    south leg, west column                    notch south edge
-4 to 9    8 to 19   west leg, lower two rows, pairs (4, 5),   notch south edge
-                    (6, 7), (8, 9) from west to east
-10 to 15  20 to 31  west leg, upper two rows, pairs           notch west edge
-                    (10, 11), (12, 13), (14, 15) from west
-                    to east
-========  ========  ========================================  =================
+==========  ========  ==========================================  ================
+Banks       Lanes     Place                                       Drain edge
+==========  ========  ==========================================  ================
+0, 1        0 to 3    south leg, east column, bank 0 lower        notch south
+2, 3        4 to 7    south leg, west column, bank 2 upper        notch south
+4 to 7      8 to 15   west leg, bottom row, east to west          notch south
+8 to 11     16 to 23  west leg, second row, west to east          notch south
+12 to 15    24 to 31  west leg, third row, east to west           notch west
+16 to 19    32 to 39  west leg, top row, west to east             notch west
+==========  ========  ==========================================  ================
 
 The ingress pins follow bank order along the L, lane 0 at the south end of the
-west edge and lane 31 at the north end, so no two lanes' buses cross. The
+west edge and lane 39 at the north end, so no two lanes' buses cross. The
 south-leg lanes sit farthest from their pins, and their ingress buses run east
 under the lower west-leg rows. The address generator, layer control and CSR
 sit at the west end of the south leg, below the notch's inner corner and near
@@ -460,19 +486,22 @@ the position of every bank and lane column.
 Pins
 ----
 
-===========  ===========================================  ======  ================
-Edge         Pins                                         Length  Spacing
-===========  ===========================================  ======  ================
-West         ``psum_*``, 1,029 pins                       142 um  0.138 um, M4, M6
-Notch west   12 lanes of ``drain_data``, 384 pins         71 um   0.185 um, M4, M6
-Notch south  20 lanes of ``drain_data`` and the drain     122 um  0.19 um, M5, M7
-             controls, 651 pins
-South        clocks, resets, ``layer_*``, ``irq``,        245 um  loose
+===========  ===========================================  =========  ==============
+Edge         Pins                                         Length     Spacing
+===========  ===========================================  =========  ==============
+West         ``psum_*``, 1,285 pins                       145.80 um  about 0.112 um
+Notch west   16 lanes of ``drain_data``, 512 pins         72.36 um   about 0.137 um
+Notch south  24 lanes of ``drain_data`` and the drain     126.36 um  about 0.159 um
+             controls, 779 pins
+South        clocks, resets, ``layer_*``, ``irq``,        252.72 um  0.576 um
              ``axil_*``, ``scan_*``, 138 pins
-===========  ===========================================  ======  ================
+===========  ===========================================  =========  ==============
 
-The drain controls (``drain_valid``, ``drain_row``, ``drain_group`` and
-``drain_ready``) sit at the notch's inner corner.
+Pins on the west and notch west edges are on M4, the others on M5, each on
+the layer's 0.048 um tracks, so the spacings above are averages. The drain
+controls (``drain_valid``, ``drain_row``, ``drain_group`` and ``drain_ready``)
+sit at the notch's inner corner. The south pins span about 79 um centred under
+that corner, next to the control units.
 
 Power grid and layers
 =====================
@@ -492,7 +521,7 @@ The static drop limit is 3% per rail, measured from the block's M9 pins at the
 sustained workload's power. The NPU's grid above those pins has its own share
 and is outside that figure.
 
-Each macro counts 2.0 mW at full read and write rate, 32 mW for all sixteen.
+Each macro counts 2.0 mW at full read and write rate, 40 mW for all twenty.
 At 1.5 GHz that is 1.33 pJ per cycle for both ports together. The kit's
 Liberty for the macro charges 1.345 pJ on every edge of ``rclk`` and ``wclk``,
 about 6.4 pJ per cycle or 9.6 mW a bank with its pin energy. The flow and
@@ -513,13 +542,13 @@ Scan
 Every flop is a scan flop (``SDFHx1``). Its QN output inverts the chain at
 each stage, so a chain's output is its input inverted once per flop. Twelve
 chains, each within 10% of the mean, are stitched by location after the first
-global placement. With about 13,000 flops the mean is about 1,080 flops and
-each chain holds 975 to 1,191. A chain that passes from the ``clk`` tree to
+global placement. The 20,815 flops at 40 lanes give chains of 1,734 or 1,735
+flops, against a limit of 1,561 to 1,908. A chain that passes from the ``clk`` tree to
 the ``csr_clk`` tree, or back, does so through the kit's lockup latch, because
 the two trees differ in latency in the shift mode too. The RTL carries the
 scan ports with ``scan_in`` unread and ``scan_out`` tied low, and the stitch
 rewires them. Scan shift runs at 100 MHz, so one load of the longest chain
-takes about 12 us.
+takes about 17 us.
 
 Verification
 ============
