@@ -359,6 +359,21 @@ package acb_tb_ref;
       return data;
     endfunction
 
+    // One bit of [30:7] set in every lane (or clear, below the sign), at a
+    // position that moves with `offset`
+    static function logic [WIDTH-1:0] saturation_beat(int offset, bit negative);
+      logic [WIDTH-1:0] data;
+      logic [31:0] word;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word = 32'h1 << (7 + (lane + offset) % 24);
+        if (negative)
+          word = ~word;
+        word[6:0] = 7'($urandom_range(0, 127));
+        data[32 * lane +: 32] = word;
+      end
+      return data;
+    endfunction
+
     static function job reset_job(int base, int passes);
       job work;
       work = new($urandom_range(0, 2), $urandom_range(0, 1), $urandom_range(0, 12), 8, 2, 1, 1, 8, 0, base);

@@ -119,6 +119,13 @@ task automatic test_formats();
   for (int beat = 0; beat < 2; beat++)
     work.add_beat(2'd0, 1'b1, 1'b1, traffic::edge_beat(2));
   jobs.push_back(work);
+
+  // INT8 saturation from a single bit above the byte, in every position of
+  // every lane and with both signs
+  work = new(0, 1, 0, 1, 1, 1, 0, 0, 0, 26);
+  for (int beat = 0; beat < 48; beat++)
+    work.add_beat(2'd0, 1'b1, 1'b1, traffic::saturation_beat(beat / 2, beat % 2));
+  jobs.push_back(work);
   run_jobs(20000);
   require(results_dropped == 0, "results were dropped with drain_ready high");
 endtask
@@ -317,6 +324,23 @@ task automatic test_stale();
       require(jobs[k].first_beat_cycle == jobs[k - 1].last_beat_cycle + (k / 6) + 1,
               $sformatf("reader %0d: first beat in cycle %0d, the folded layer ended in cycle %0d", k / 3, jobs[k].first_beat_cycle, jobs[k - 1].last_beat_cycle));
   require(results_checked == 10, $sformatf("%0d results checked, expected 10", results_checked));
+
+  // A second read of a row comes `distance` cycles behind a last pass to it,
+  // while the newest write went to another row. From three cycles on, the
+  // stage ahead holds the row without a write and must not forward.
+  clear_jobs();
+  for (int distance = 1; distance <= 5; distance++) begin
+    row = 60 + 2 * distance;
+    reader = new(0, 0, 0, 1, 1, 1, 0, 0, 0, row, row + 1);
+    reader.add_beat(2'd0, 1'b1, 1'b0, traffic::random_beat(0));
+    reader.add_beat(2'd1, 1'b1, 1'b0, traffic::random_beat(0));
+    reader.add_beat(2'd1, 1'b0, 1'b0, traffic::random_beat(0));
+    reader.add_beat(2'd0, 1'b0, 1'b1, traffic::random_beat(0));
+    reader.add_beat(2'd0, 1'b0, 1'b1, traffic::random_beat(0), distance - 1);
+    jobs.push_back(reader);
+  end
+  run_jobs(2000);
+  require(results_checked == 20, $sformatf("%0d results checked, expected 20", results_checked));
 endtask
 
 // CSR map, errors and clears
@@ -452,6 +476,86 @@ task automatic clear_race(bit overflow, int target);
   wait_model_quiet(200);
   csr_check(REG_STATUS);
   wait_cycles(4);
+endtask
+
+// Event counters through a full 16-bit wrap
+
+// Reads after 2^k - 1 and 2^k events show every bit clear and set and every carry
+function automatic void wrap_points(ref int points[$]);
+  points.delete();
+  points.push_back(0);
+  for (int k = 0; k <= 16; k++) begin
+    if (k > 1)
+      points.push_back((1 << k) - 1);
+    points.push_back(1 << k);
+  end
+  points.push_back(65537);
+endfunction
+
+task automatic check_counter(logic [11:0] address, string name, int events);
+  logic [31:0] value;
+  csr_read(address, value);
+  require(value === {16'b0, 16'(events)},
+          $sformatf("%s reads %h after %0d events, expected %h", name, value, events, 16'(events)));
+endtask
+
+task automatic counter_wrap();
+  int points[$];
+  int events;
+  int sent;
+  job work;
+  logic [WIDTH-1:0] data;
+
+  // The two walks take about 135,000 cycles beyond the rest of the run.
+  watchdog_cycles += 150000;
+  ready_mode = READY_HIGH;
+  wrap_points(points);
+  clear_status_and_counters();
+  wait_cycles(8);
+  require(!armed && !armed_unknown && active == null, "counter walk: ARMED set or a layer open");
+
+  // a refused start and a beat outside a layer in every cycle
+  events = 0;
+  foreach (points[k]) begin
+    core_drive_point();
+    while (events < points[k]) begin
+      manual_cycle(1'b1, 1'b0, 1'b0, 2'd0, '0, 1'b1);
+      events++;
+    end
+    wait_cycles(4);
+    check_counter(REG_START_ERR, "START_ERRORS", events);
+    check_counter(REG_BEAT_ERR, "BEAT_ERRORS", events);
+  end
+  require(beats_refused >= 65537 && starts_refused >= 65537, "counter walk: events missing from the model");
+
+  // one long layer of single-beat results against a full buffer, so that
+  // every beat after the first four drops its result
+  work = new(0, 0, 0, 1, 1, 1, 0, 0, 0, 45);
+  work.beats_m1 = 32'(65537 + BUFFER_DEPTH - 1);
+  program_layer(work);
+  data = traffic::random_beat(0);
+  ready_mode = READY_MANUAL;
+  drain_ready = 1'b0;
+  core_drive_point();
+  manual_cycle(1'b0, 1'b0, 1'b0, 2'd0, '0, 1'b1);
+  sent = 0;
+  foreach (points[k]) begin
+    core_drive_point();
+    while (sent < points[k] + BUFFER_DEPTH) begin
+      manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b0);
+      sent++;
+    end
+    wait_cycles(ARRIVE_DELAY + 4);
+    check_counter(REG_DROP_COUNT, "DROP_COUNT", points[k]);
+  end
+  require(active == null, "counter walk: the long layer did not take all its beats");
+  drain_ready = 1'b1;
+  ready_mode = READY_HIGH;
+  wait_model_quiet(200);
+  check_all_registers();
+  clear_status_and_counters();
+  wait_cycles(8);
+  check_all_registers();
 endtask
 
 task automatic test_csr();
@@ -613,6 +717,9 @@ task automatic test_csr();
   csr_check(REG_LAYER_CFG);
   csr_check(REG_LAYER_BEATS);
   check_all_registers();
+
+  // every counter bit through a wrap
+  counter_wrap();
 endtask
 
 // Resets
@@ -635,7 +742,11 @@ endtask
 task automatic test_resets();
   int core_delay;
   int checked;
+  int unknown;
   job kept;
+  job sums;
+  job folded;
+  job reader;
   job running;
   job next;
   int refused;
@@ -690,6 +801,33 @@ task automatic test_resets();
   manual_layer(kept);
   wait_model_quiet(400);
   require(results_checked == checked + 4, "rows kept through the core reset were not read back");
+
+  // A row whose last beat only drained keeps its sum through a core reset. The
+  // row begins again with a folded first pass, which writes the other lanes
+  // back as they were, and an unfolded pass then reads every lane.
+  sums = new(0, 0, 0, 1, 1, 1, 0, 0, 0, 110);
+  sums.add_beat(2'd0, 1'b1, 1'b0, traffic::random_beat(0));
+  sums.add_beat(2'd0, 1'b0, 1'b1, traffic::random_beat(0));
+  program_layer(sums);
+  manual_layer(sums);
+  wait_model_quiet(400);
+  wait_cycles(8);
+  core_reset(4);
+  wait_cycles(4);
+  checked = results_checked;
+  unknown = unknown_results;
+  folded = new(2, 0, 0, 1, 1, 1, 0, 0, 0, 110);
+  folded.add_beat(2'd0, 1'b1, 1'b0, traffic::random_beat(0));
+  program_layer(folded);
+  manual_layer(folded);
+  wait_model_quiet(400);
+  reader = new(0, 0, 0, 1, 1, 1, 0, 0, 0, 110);
+  reader.add_beat(2'd0, 1'b0, 1'b1, traffic::random_beat(0));
+  program_layer(reader);
+  manual_layer(reader);
+  wait_model_quiet(400);
+  require(results_checked == checked + 1 && unknown_results == unknown,
+          "the row that only drained before the core reset was not read back in every lane");
 
   // core reset alone after an overflow keeps OVERFLOW and DROP_COUNT
   clear_jobs();
