@@ -62,6 +62,7 @@ proc leaf_buffers {net} {
 }
 
 set bank_buffers 0
+set bank_drivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -86,7 +87,7 @@ foreach inst [$block getInsts] {
   }
   set parent [expr {$best eq "" ? $source : [[$best findITerm A] getNet]}]
   set name bank_clock_$bank_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -96,15 +97,9 @@ foreach inst [$block getInsts] {
   foreach entry $pins {
     [lindex $entry 0] connect $net
   }
+  lappend bank_drivers $buffer
   incr bank_buffers
 }
-# CSR tree against the core tree
-#
-# The CSR tree has a few hundred sinks and comes out about half as deep as the core tree.
-# Buffers go in at its root until its registers see the clock when the core registers
-# that exchange data with them do, within 8 ps.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc mean_arrival {pins} {
   set total 0.0
@@ -113,6 +108,83 @@ proc mean_arrival {pins} {
   }
   return [expr {$total / max([llength $pins], 1)}]
 }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Bank clocks against the registers
+#
+# The tree is uneven: the nearest leaf can hang one level higher than its neighbours, and the
+# bank buffer adds the delay of a 50 fF load. Each bank should see the clock about 40 ps before
+# the core registers do, so that its inputs' 50 ps of hold costs few buffers while its short
+# write and address paths keep ample setup. A bank outside 25 ps of that moves its buffer one
+# level up or down the tree, and the arrivals are measured again.
+set_propagated_clock [all_clocks]
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match *.u_bank.u_bank/* [get_full_name $pin]]} {
+    lappend register_pins $pin
+  }
+}
+set bank_lead 40.0
+set bank_window 25.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $register_pins] - $bank_lead}]
+  set moves 0
+  foreach buffer $bank_drivers {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set late [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] + 0.0 - $target}]
+    set above [net_driver $net]
+    if {$late > $bank_window && $above ne "" && [string match BUF* [[$above getMaster] getName]]} {
+      $input disconnect
+      $input connect [[$above findITerm A] getNet]
+      incr moves
+    } elseif {$late < -$bank_window} {
+      set box [$buffer getBBox]
+      set below ""
+      set below_distance 1e12
+      foreach iterm [$net getITerms] {
+        set child [$iterm getInst]
+        if {$child eq $buffer || ![$iterm isInputSignal] || ![string match BUF* [[$child getMaster] getName]]} {
+          continue
+        }
+        set child_box [$child getBBox]
+        set distance [expr {abs([$child_box xMin] - [$box xMin]) + abs([$child_box yMin] - [$box yMin])}]
+        if {$distance < $below_distance} {
+          set below $child
+          set below_distance $distance
+        }
+      }
+      if {$below ne ""} {
+        $input disconnect
+        $input connect [[$below findITerm Y] getNet]
+        incr moves
+      }
+    }
+  }
+  puts [format "bank clocks: pass %d, target %.1f ps, %d moved" $pass $target $moves]
+  if {$moves == 0} {
+    break
+  }
+}
+foreach buffer $bank_drivers {
+  puts [format "bank clocks: %s at %.1f ps" [$buffer getName] [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
+}
+
+# CSR tree against the core tree
+#
+# The CSR tree has a few hundred sinks and comes out about half as deep as the core tree.
+# Buffers go in at its root until its registers see the clock when the core registers
+# that exchange data with them do, within 8 ps.
+estimate_parasitics -placement
 
 set crossing_pins {}
 foreach {from to side} {clk csr_clk start csr_clk clk end} {
@@ -157,7 +229,9 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $results/3_cts_latency.rpt
 run_hook cts_balance
 repair_timing -setup
-repair_timing -hold
+# Hold is repaired 3 ps past zero at both corners, since sign-off's own extraction reads the
+# closest ends a fraction of a picosecond worse than the router's.
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
 save_stage 3_cts

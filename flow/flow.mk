@@ -8,27 +8,29 @@ PLACE_DENSITY := 0.65
 PLACED_DEF := $(PNR_DIR)/2_3_place.def
 ROUTED_DEF := $(PNR_DIR)/5_route.def
 
-# Slow corner of every threshold voltage that synthesis may pick, and the bank's build-time view
+# Slow and fast corners of every threshold voltage that synthesis may pick. The bank has a
+# typical view only, which serves at both corners.
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-PNR_LIB_FILES = $(foreach vt,LVT RVT SLVT, \
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-  $(MACRO_LIB)
+kit_libs = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+PNR_LIB_FILES = $(call kit_libs,SS) $(MACRO_LIB)
+PNR_FAST_LIB_FILES = $(call kit_libs,FF) $(MACRO_LIB)
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) \
   NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
-  PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS)
+  FAST_LIB_FILES='$(PNR_FAST_LIB_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS)
 
-FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES)
+FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES)
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl flow/slices.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route place-timing placed-picture floorplan-check slices-check
+.PHONY: floorplan place cts route final place-timing placed-picture layout-picture floorplan-check slices-check
 
 # The netlist and the bank's view are named by the including makefile, after this file.
 .SECONDEXPANSION:
@@ -70,6 +72,31 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
 
 route: $(PNR_DIR)/5_route.odb
 
+# Fill, checks and extracted timing at both corners; the GDS follows from the final DEF.
+$(PNR_DIR)/final.sha: $(PNR_DIR)/route.sha FORCE
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/route.sha flow/setup.tcl flow/final.tcl,$(FLOW_SETTINGS)))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha $(PNR_DIR)/5_route.odb
+	@echo final: $(PNR_DIR)/6_final.log
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/6_final.log flow/final.tcl > /dev/null
+	@cat $(PNR_DIR)/6_final_timing.txt
+
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FINAL_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The bank has no layout in the kit and stays an empty cell of its LEF's name.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
+	@echo gds: $(PNR_DIR)/6_final_gds.log
+	@klayout -zz -r flow/merge_gds.py -rd design=$(PNR_DIR)/6_final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(FINAL_LEFS))' \
+	  -rd cells='$(FINAL_CELL_GDS)' -rd top=acb -rd allow_empty=fakeregfile_128x64 \
+	  > $(PNR_DIR)/6_final_gds.log 2>&1 || { cat $(PNR_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_DIR)/6_final_gds.log
+
+final: $(PNR_DIR)/6_final.gds
+
 # functional timing at the slow corner by kind of path, and the placed cell count
 place-timing: $(PNR_DIR)/2_3_place_timing.txt
 
@@ -96,3 +123,11 @@ PICTURE := openroad -no_splash -exit
 placed-picture: place
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# The routed picture is a crop at the west edge of bank 7 with M2 to M4 shown, so the cells and
+# the M4 wires into the bank's pins stay visible. At any zoom that shows the whole die, the upper
+# layers hide the cells.
+layout-picture: final
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
+	  PICTURE_HIDDEN='M1 V1 M5 V5 M6 V6 M7 V7 M8 V8 M9' PICTURE_AREA='14.5 26 21.5 30' \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1

@@ -8,9 +8,16 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and the top supply layers only, so the banks, the slices and the notch stand out
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend hidden -display_option [list Layers/$layer false]
+# By default cells and the top supply layers only, so the banks, the slices and the notch stand out
+set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+  set hidden_layers $::env(PICTURE_HIDDEN)
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_FILE)
+set options {}
+foreach layer $hidden_layers {
+  lappend options -display_option [list Layers/$layer false]
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

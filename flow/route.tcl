@@ -13,11 +13,12 @@ global_route -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_congestion_repair.rpt
 check_placement -verbose
 save_stage 4_global_route
 
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+run_hook routed
 save_stage 5_route

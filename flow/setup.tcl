@@ -11,8 +11,17 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Slow and fast corners
+#
+# Every repair and report sees both: setup binds at the slow corner, and hold, the bank inputs'
+# 50 ps among it, at the fast one.
+define_corners slow fast
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 
 # Router-specific additions live outside the flow, in the hooks file the make include names.

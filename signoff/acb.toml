@@ -5,6 +5,8 @@ related_clocks = [["clk", "csr_clk"]]
 
 [files]
 synth = "build/synth/acb.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
