@@ -10,3 +10,13 @@ proc hook_place {} {
 proc hook_cts_balance {} {
   repair_clock_tree
 }
+
+# Global-route estimates follow the platform's extraction rules, which the routed timing is read with.
+proc hook_route {} {
+  set_extraction_rules_file -flow $::platform/rcx_patterns.rules
+}
+
+# Setup, hold and limits repaired again on extracted wires, at both corners, and the changes routed.
+proc hook_routed {} {
+  repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}

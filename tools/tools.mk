@@ -1,7 +1,7 @@
 # Tool commands of the flow
 
 # Every tool runs on at most this many threads, whatever the machine has.
-THREADS := 4
+THREADS := 8
 
 # synthesis
 SYNTH := gatesyn tools/synth.tcl
