@@ -75,10 +75,11 @@ signoff: kit synth final
 
 # continuous integration
 ci:
-	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench -j $(THREADS)
-	$(MAKE) place
+	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb.ci -j $(THREADS)
+	$(MAKE) route-gate
+	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
 	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check slices-check
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR)

@@ -86,11 +86,11 @@ foreach inst [$block getInsts] {
     }
   }
   set parent [expr {$best eq "" ? $source : [[$best findITerm A] getNet]}]
-  set name bank_clock_$bank_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] bank_clock_buffer_$bank_buffers]
   $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A cell and a net of one name stop the netlist readers of sign-off, so the two differ.
+  set net [odb::dbNet_create $block bank_clock_$bank_buffers]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -213,7 +213,7 @@ while {$delay_buffers < 16} {
   }
   set port_box [[$block findBTerm csr_clk] getBBox]
   insert_buffer -net [$csr_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name csr_clock_delay_$delay_buffers -net_name csr_clock_delay_$delay_buffers \
+    -buffer_name csr_clock_delay_$delay_buffers -net_name csr_clock_delayed_$delay_buffers \
     -location [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMax]] + 2.0}]]
   estimate_parasitics -placement
   incr delay_buffers

@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/m
   flow/pins.tcl flow/power.tcl flow/slices.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route final place-timing placed-picture layout-picture floorplan-check slices-check
+.PHONY: floorplan place cts route final route-gate place-timing placed-picture layout-picture floorplan-check slices-check
 
 # The netlist and the bank's view are named by the including makefile, after this file.
 .SECONDEXPANSION:
@@ -96,6 +96,13 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
 	@tail -n 1 $(PNR_DIR)/6_final_gds.log
 
 final: $(PNR_DIR)/6_final.gds
+
+# CI gate on the final layout: router violations, slack at both corners, unrouted nets and
+# supply connections, each failing unless signoff/pending lists it
+route-gate: final
+	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/6_final_gate.log flow/route_gate.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/6_final_gate.log; exit 1; }
+	$(PYTHON) flow/route_gate.py $(PNR_DIR)/6_final_timing.txt $(PNR_DIR)/6_final_gate.txt
 
 # functional timing at the slow corner by kind of path, and the placed cell count
 place-timing: $(PNR_DIR)/2_3_place_timing.txt

@@ -39,7 +39,7 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
   set name port_buffer_$port_buffers
-  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name $name \
+  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name port_net_$port_buffers \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   foreach iterm [$net getITerms] {
     [$iterm getInst] setDoNotTouch 1

@@ -126,7 +126,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [new_cell DLLx1_ASAP7_75t_$platform_vt scan_lockup_$chain $lx $ly]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
-      set net [new_net scan_lockup_$chain]
+      set net [new_net scan_lockup_q_$chain]
       [$latch findITerm Q] connect $net
       incr lockups
       puts $record "chain $chain lockup [$latch getName]"
@@ -176,7 +176,7 @@ proc buffer_level {sinks group master prefix} {
     }
     set index [llength $drivers]
     set buffer [new_cell $master ${prefix}_$index [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
-    set net [new_net ${prefix}_$index]
+    set net [new_net ${prefix}_net_$index]
     [$buffer findITerm Y] connect $net
     foreach sink $members {
       $sink disconnect
