@@ -3,6 +3,15 @@
 # Every tool runs on at most this many threads, whatever the machine has.
 THREADS := 8
 
+# The four tools must be on the path before anything runs.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+
 # synthesis
 SYNTH := gatesyn tools/synth.tcl
 SYNTH_WORDS = $(SYNTH_DIR) $(LANES) $(THREADS)
