@@ -74,7 +74,7 @@ signoff: kit synth final
 	exit $$status
 
 # continuous integration
-ci:
+ci: tools-check
 	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb.ci -j $(THREADS)
 	$(MAKE) route-gate
 	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
