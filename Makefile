@@ -53,7 +53,7 @@ NETLIST := $(SYNTH_DIR)/acb.v
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(call hash_of,design.json $(RTL_FILES) constraints/acb_func.sdc tools/synth.tcl tools/tools.mk flow/macro_power_lib.py,$(LANES) $(SYNTH) $(SYNTH_WORDS)))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha $(MACRO_LIB)
+$(NETLIST): $(SYNTH_DIR)/inputs.sha | $(MACRO_LIB)
 	$(SYNTH) $(SYNTH_WORDS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 

@@ -36,10 +36,10 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 .SECONDEXPANSION:
 
 # Each stage reruns only when the hash of its inputs changes.
-$(PNR_DIR)/floorplan.sha: FORCE
+$(PNR_DIR)/floorplan.sha: FORCE | $$(NETLIST) $$(MACRO_LIB)
 	$(call write_stamp,$(call hash_of,$(FLOORPLAN_SCRIPTS) $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(MACRO_LIB) $(PNR_HOOKS) tools/pnr.mk,$(FLOW_SETTINGS)))
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha $$(NETLIST) $$(MACRO_LIB)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha | $$(NETLIST) $$(MACRO_LIB)
 	@echo floorplan: $(PNR_DIR)/1_floorplan.log
 	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -128,13 +128,13 @@ OWN_CHECKS += floorplan-check slices-check
 PICTURE := openroad -no_splash -exit
 
 placed-picture: place
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png PICTURE_WIDTH=900 \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PNR_DIR)/placed_full.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+	convert $(PNR_DIR)/placed_full.png -resize 600x -colors 32 runs/placed.png
 
-# The routed picture is a crop at the west edge of bank 7 with M2 to M4 shown, so the cells and
-# the M4 wires into the bank's pins stay visible. At any zoom that shows the whole die, the upper
-# layers hide the cells.
+# The viewer leaves out cells that are small on screen, so the picture is drawn at twice its
+# width and scaled down.
 layout-picture: final
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
-	  PICTURE_HIDDEN='M1 V1 M5 V5 M6 V6 M7 V7 M8 V8 M9' PICTURE_AREA='14.5 26 21.5 30' \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(PNR_DIR)/layout_full.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
+	convert $(PNR_DIR)/layout_full.png -resize 600x -colors 32 runs/layout.png
