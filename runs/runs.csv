@@ -1,4 +1,5 @@
 run,date,commit,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_area_um2,placed_cells,note
+p32-1,2026-12-25,0ca47b3,32,route,31.7,0.0,,0,0,29039.9,50657,first full-size placement at 32 lanes; WNS at placement on ideal clocks; the count set LANES to 40
 p40-1,2026-12-25,49dd049-dirty,40,route,-22.7,-87.2,-21.0,0,0,35990.4,67463,slow corner only; sign-off SS setup -10.5 ps and FF hold -19.8 ps (789 ends); 9 inputs without a buffer
 p40-2,2026-12-25,49dd049-dirty,40,final,1.6,0.0,0.0,0,0,35990.4,72243,slow and fast corners in every repair; routed repair on extraction; sign-off setup met and FF hold -0.3 ps at one end; layout checks pass
 p40-3,2026-12-25,49dd049-dirty,40,final,-4.0,-15.4,0.6,0,0,35990.4,78865,input buffers BUFx4 held fixed; psum_valid gating path 4 ps short; bank clocks 206 to 346 ps cost 11251 hold buffers at the tree

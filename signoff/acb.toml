@@ -47,3 +47,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by location after global placement"
+
+# lockup latch of the scan chain that passes from one clock to the other
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitch puts a lockup latch where a chain passes between the clk and csr_clk domains"
+
+# CSR address and data bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[31]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and no register has a writable bit 31"

@@ -1,0 +1,54 @@
+Own checks and their failing inputs
+===================================
+
+Each check that the project writes was run once on a bad input and failed there. The table gives
+what each check reads, the bad input and what it printed. The bad inputs were copies under the build
+folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (make target)
+     - Reads
+     - Bad input
+     - Result on it
+   * - ``floorplan-check``
+     - floorplan and placed DEF, flow settings
+     - a placed DEF with one ``psum`` pin moved off the west edge
+     - fail on the pin side, exit 1
+   * - ``slices-check``
+     - slice sites and the routed DEF
+     - a routed DEF with one ingress register moved 10 um
+     - fail on that register, exit 1
+   * - ``route-gate``
+     - final timing summary and the gate report
+     - a summary with 3 router markers and -2 ps of setup slack
+     - fail on both and on the missing figures, exit 1
+   * - ``scan-sim``
+     - final netlist and the stitch record
+     - SI pins of two flops swapped; one SI cut; 300 flops bypassed
+     - chains 3 and 8 fail; chain 3 fails; chain 0 fails on length and balance
+   * - ``vt-share``
+     - final netlist
+     - the real netlist with the cap lowered to 5%
+     - fail at 6.3%, exit 1
+   * - ``xcheck``, ``xcheck-netlist``
+     - RTL, newest netlist
+     - the reset of ``axil_bvalid`` removed (RTL) or its reset gate tied high (netlist)
+     - ``axil_bvalid`` unknown from the first cycle, exit 1
+   * - ``equiv``
+     - newest netlist and the RTL
+     - one ``AND2x2`` changed into ``OR2x2``
+     - not equivalent, the changed gate among the suspects, exit 1
+   * - ``model-faults``
+     - the two Murphi models with a planted fault each
+     - seven faults (no S7 forward, a non-result lane that does not write, and five more)
+     - each counterexample reported, as the target requires
+   * - ``model-selftest``, ``cases-check``
+     - the reference model and the committed vectors
+     - one wrong expectation; one edited result word
+     - ``FAIL round 7/2``; ``FAIL result 48 differs``, exit 1
+   * - testbench
+     - the RTL
+     - the STATUS clear acting in both core cycles; S5 or S7 forwarding disabled
+     - the ``csr`` run fails; the smoke and ``stale`` runs fail
