@@ -70,7 +70,7 @@ early: place
 signoff: kit synth final
 	status=0; \
 	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
 # continuous integration

@@ -3,7 +3,7 @@
 
 module acb_xcheck_tb;
 
-  localparam int  LANES = 32;
+  localparam int  LANES = 40;
   localparam real HALF_PERIOD = 0.3335;
   localparam int  CORE_RESET_EDGES = 4;
   localparam int  CSR_RESET_EDGES = 2;
