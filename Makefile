@@ -67,9 +67,11 @@ early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
 # The whole sign-off, then the project's own checks, which run even where the command fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: kit synth final
 	status=0; \
-	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
