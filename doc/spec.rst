@@ -507,8 +507,26 @@ Power grid and layers
 =====================
 
 Signals are routed on M1 to M7. The standard-cell rails are on M1 and M2,
-sparse straps on M5 to M7 carry the current down, and M8 and M9 form the mesh.
-The M9 straps are the block's supply pins (VDD and VSS).
+straps on M5 to M7 carry the current down, and M8 and M9 form the mesh. The
+M9 straps are the block's supply pins (VDD and VSS), 23 for each rail.
+
+================  =========  ==========  ==========================================
+Layer             Width      Pitch       Role
+================  =========  ==========  ==========================================
+M1, M2            0.018 um   row         cell rails
+M5                0.12 um    3.6 um      feeds the rails between the bank columns
+M6                0.288 um   10.8 um     joins M5 and feeds the straps over the banks
+M7                0.544 um   10.8 um     carries the current down from the mesh
+M8                1.6 um     5.4 um      mesh
+M9                1.6 um     10.8 um     mesh and supply pins
+================  =========  ==========  ==========================================
+
+The rails stop at each bank's halo and the core M5 straps are left out over
+the banks, so the logic rows between two bank columns, about 17 um wide, are
+fed only by the M5 straps that fall between them. At a 10.8 um pitch that was
+one or two straps a row, and the rails then carried the result registers'
+current up to 10 um, which read 7.3% of drop. The 3.6 um pitch gives every
+row four or five straps (run p40-6).
 
 The macros have their supply pins on M4. Straps over each bank join those pins
 and are fed from the mesh above at a pitch of 13 um or less. A strap over a
