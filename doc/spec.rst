@@ -416,7 +416,8 @@ Floorplan
 =========
 
 The outline is an L of 252.72 x 145.80 um with a 126.36 x 72.36 um notch at
-the northeast corner, half the box's width and height. The west leg runs the
+the northeast corner, half the box's width and height. It is frozen with the
+RTL (see `RTL freeze`_). The west leg runs the
 full height and holds the ingress pins. The notch holds the vector unit, and
 the drain pins sit on its two inner edges. Control, AXI4-Lite, clocks, resets
 and scan pins sit on the south edge.
@@ -567,6 +568,18 @@ the two trees differ in latency in the shift mode too. The RTL carries the
 scan ports with ``scan_in`` unread and ``scan_out`` tied low, and the stitch
 rewires them. Scan shift runs at 100 MHz, so one load of the longest chain
 takes about 17 us.
+
+
+RTL freeze
+==========
+
+The RTL and the outline are frozen as of commit 6e99487, the last change to
+``rtl/``, at LANES = 40. The frozen outline is the bounding box of
+252.72 x 145.80 um (36,847 um2) less the 126.36 x 72.36 um notch at the
+northeast corner, an L of 27,703 um2, filled to 62.0% at the floorplan. The
+layout that first met every sign-off check on this RTL is run p40-6. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit, and a change to the outline needs the same.
 
 Verification
 ============

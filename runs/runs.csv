@@ -6,3 +6,5 @@ p40-3,2026-12-25,49dd049-dirty,40,final,-4.0,-15.4,0.6,0,0,35990.4,78865,input b
 p40-4,2026-12-25,49dd049-dirty,40,final,11.2,0.0,0.8,0,0,35990.4,72859,bank clocks levelled 40 ps ahead of the registers; input buffers BUFx12f; 6374 hold buffers at the tree
 p40-5,2026-12-25,49dd049-dirty,40,final,7.9,0.0,5.9,0,0,35990.4,74273,hold repaired to 3 ps at both corners; sign-off SS setup 13.0 ps and FF hold 4.9 ps; every timing and layout check with drc and lvs passes
 p40-6,2026-12-25,6c75197-dirty,40,final,0.7,0.0,4.1,0,0,35990.4,74515,grid with M5 at 3.6 um and M7 at 10.8 um and an M8/M9 mesh at 5.4 and 10.8 um; sign-off static drop 1.38 % VDD and 1.37 % VSS (7.28 and 6.80 % in p40-5); power ir grid routing and drc pass
+so-1,2026-12-25,e648aa7,40,signoff,13.0,0.0,4.9,0,0,35990.4,74273,whole sign-off of the p40-5 layout; failed ir (7.28% VDD) structure (allowances missing) and record
+so-2,2026-12-25,92de6d5,40,signoff,5.8,0.0,3.7,0,0,35990.4,74515,whole sign-off of the p40-6 layout; 27 checks pass; port skew 39.7 ps at SS and 35.1 ps at TT against 33.3 open; ir 1.38%
