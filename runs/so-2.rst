@@ -40,6 +40,14 @@ one failed; with the two rows now in ``signoff/pending`` the same result reads `
      - structure, ir, record
      - clocks
 
+The sustained same-address workload ran on the routed netlist from three random starts and from all
+ones, as on the RTL, and printed the same figures each time (``gatesim/final/run.test=workload.*.log``)::
+
+    FIGURE lane_rate 1.0000
+    FIGURE latency_cycles 8
+    FIGURE done_latency_cycles 7
+    BENCH PASS
+
 The grid fix moved the clock tree. The registers that face ports are the ingress and drain columns,
 clocked at about 281 ps, and a few control flops of the layer, CSR and drain units near the south
 pins, which now see the clock at up to 321 ps. The tree builder does not balance port registers as
