@@ -3,7 +3,7 @@ so-2: whole sign-off on the denser grid
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on the layout of p40-6 (commit 92de6d5), in both modes and
 at SS, TT and FF, and wrote ``runs/signoff.csv``. It ended ``SIGNOFF FAIL`` with 27 checks passed and
-one failed; with the two rows now in ``signoff/pending`` the same result reads ``SIGNOFF OPEN``::
+one failed. The two misses were listed in ``signoff/pending`` after the run::
 
     PASS  ir           2 of 2 items passed
             note: static, with ideal supplies: VDD over its 23 pin shapes on M9; VSS over its 23 pin shapes on M9
