@@ -63,3 +63,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lane_rate"
 min = 1.0
+
+# the outline frozen with the RTL: an L in a bounding box of 252.72 x 145.80 um (36,846.6 um2),
+# from 62% utilization at the floorplan; the notch is the vector unit's
+[[goal]]
+figure = "die_area_um2"
+max = 36847
