@@ -11,5 +11,5 @@ SIM_VERILATOR_RUN_ARGS = +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
 SIM_CMD = poppy sim --threads $(SIM_THREADS) --seed $(BENCH_SEED)
 SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module acb
 
-.PHONY: bench-poppy
-bench-poppy: bench-four-state
+.PHONY: bench-4state
+bench-4state: bench-four-state
