@@ -78,6 +78,7 @@ signoff: kit synth final
 # continuous integration
 ci: tools-check
 	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb.ci -j $(THREADS)
+	$(MAKE) model model-faults
 	$(MAKE) route-gate
 	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
 	$(MAKE) early

@@ -6,7 +6,7 @@ Inside an accumulate lane, a beat reads its row at the end of S2 but adds in S4,
 beats ahead of it may still be writing that row, so its operand must come from the right one of
 S5, S6, S7 or the bank. Around the lanes, layer starts, beats, drain transfers and ``layer_done``
 must stay in step between the block, the array's sequencer, software and the vector unit. We
-check both with two small Murphi models in ``model/``, which ``make model`` runs outside CI.
+check both with two small Murphi models in ``model/``, which ``make model`` runs in CI.
 
 Pipeline model
 --------------

@@ -1,4 +1,4 @@
-# Murphi models of the accumulation buffer, run outside CI
+# Murphi models of the accumulation buffer
 
 MODEL_OUT := build/model
 MODEL_RUMUR ?= rumur
