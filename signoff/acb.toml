@@ -59,3 +59,40 @@ reason = "the scan stitch puts a lockup latch where a chain passes between the c
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[31]"]
 reason = "registers are 32-bit words, so the byte offset is ignored, and no register has a writable bit 31"
+
+# Faults in the project's own checks, each planted in a built file of the copy. make -o takes the
+# damaged file's stage as built, so the check reads the damage instead of running the flow again.
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slice_register.py"
+command = "make -o route slices-check"
+says = "moved 3.00 um"
+needs = ["build/pnr/5_route.def"]
+
+# The hand-off netlist is the final database written out as Verilog, which scan-sim takes as it is.
+[[fault]]
+name = "scan_chain_lengthened"
+build = "python3 tests/faults/lengthen_scan_chain.py"
+command = "make scan-sim THREADS=4 SCAN_DATABASE=build/handoff/acb.v"
+says = "is over 10% from the mean"
+needs = ["build/handoff/acb.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_share_over_cap"
+build = "python3 tests/faults/raise_slvt_share.py"
+command = "make -o build/handoff/acb.v vt-share"
+says = "VT-SHARE FAIL"
+needs = ["build/handoff/acb.v"]
+
+[[fault]]
+name = "notch_moved"
+build = "python3 tests/faults/move_notch.py"
+command = "make -o place floorplan-check"
+says = "FAIL  floorplan: placement blockage at the die's northeast corner"
+needs = ["build/pnr/1_floorplan.def", "build/pnr/2_3_place.def"]
+
+# bank write three cycles late, past the bound of eight from the ingress register
+[[fault]]
+patch = "tests/faults/late_bank_write.patch"
+fails = "bench"
+release = true

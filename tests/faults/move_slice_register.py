@@ -1,0 +1,22 @@
+# Plants a deliberate fault for sign-off: the first scripted datapath register is moved 3 um in the routed DEF.
+
+import re
+import sys
+
+SITES = "build/pnr/slices.sites"
+LAYOUT = "build/pnr/5_route.def"
+SHIFT_UM = 3.0
+
+name = next(line.split()[0] for line in open(SITES) if line.strip() and not line.startswith("#"))
+text = open(LAYOUT).read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+
+# east along its row, so only x changes
+component = re.compile(r"(^\s*- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))", re.M)
+text, count = component.subn(
+    lambda match: match.group(1) + str(int(match.group(2)) + round(SHIFT_UM * units)) + match.group(3), text)
+if count != 1:
+    sys.exit(f"move_slice_register: {count} placed components named {name} in {LAYOUT}")
+
+open(LAYOUT, "w").write(text)
+print(f"move_slice_register: {name} moved {SHIFT_UM:g} um east in {LAYOUT}")
