@@ -138,3 +138,5 @@ layout-picture: final
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(PNR_DIR)/layout_full.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
 	convert $(PNR_DIR)/layout_full.png -resize 600x -colors 32 runs/layout.png
+
+-include flow/pictures.mk
