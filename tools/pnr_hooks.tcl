@@ -16,7 +16,8 @@ proc hook_route {} {
   set_extraction_rules_file -flow $::platform/rcx_patterns.rules
 }
 
-# Setup, hold and limits repaired again on extracted wires, at both corners, and the changes routed.
+# Setup, hold and limits repaired again on extracted wires, at both corners, with 5 ps of setup and
+# 6 ps of hold in hand, and the changes routed.
 proc hook_routed {} {
-  repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  repair_routed_timing -hold_margin 6 -setup_margin 5 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
