@@ -229,9 +229,11 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $results/3_cts_latency.rpt
 run_hook cts_balance
 repair_timing -setup
-# Hold is repaired 3 ps past zero at both corners, since sign-off's own extraction reads the
-# closest ends a fraction of a picosecond worse than the router's.
-repair_timing -hold -hold_margin 3
+# Hold is repaired 6 ps past zero at both corners. Sign-off's own extraction reads the closest
+# ends a little worse than the router's, and hold inside the block reads a few ps worse again
+# when the top times the 16 copies flat. The repair keeps 5 ps of setup, so that no hold buffer
+# lands on the shared end of a long path.
+repair_timing -hold -hold_margin 6 -setup_margin 5
 detailed_placement
 check_placement -verbose
 save_stage 3_cts
@@ -241,3 +243,11 @@ report_clock_skew -digits 1 >> $results/3_cts_latency.rpt
 report_tns > $results/3_cts_summary.rpt
 report_wns >> $results/3_cts_summary.rpt
 report_tns -min >> $results/3_cts_summary.rpt
+
+# port-register spread at both corners, judged here on the tree before routing
+source $flow_dir/port_skew.tcl
+set summary [open $results/3_cts_summary.rpt a]
+foreach clock {clk csr_clk} {
+  port_register_skew $clock 25.0 $summary
+}
+close $summary

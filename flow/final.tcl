@@ -59,5 +59,17 @@ puts $summary "drc_markers $drc_markers"
 puts $summary [format "core_area_um2 %.1f" [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]]
 close $summary
 
+# Port-register spread at both corners, and the hold buffers by where they sit
+source $flow_dir/port_skew.tcl
+source $flow_dir/hold_buffers.tcl
+set summary [open $results/6_final_skew.txt w]
+foreach clock {clk csr_clk} {
+  port_register_skew $clock 25.0 $summary
+}
+close $summary
+set breakdown [open $results/6_final_hold_buffers.txt w]
+hold_buffer_breakdown $breakdown
+close $breakdown
+
 report_clock_skew -digits 1 > $results/6_final_clocks.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_limits.rpt

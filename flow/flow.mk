@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/m
   flow/pins.tcl flow/power.tcl flow/slices.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route final route-gate place-timing placed-picture layout-picture floorplan-check slices-check
+.PHONY: floorplan place cts route final final-corners route-gate place-timing placed-picture layout-picture floorplan-check slices-check
 
 # The netlist and the bank's view are named by the including makefile, after this file.
 .SECONDEXPANSION:
@@ -55,7 +55,7 @@ $(PNR_DIR)/2_3_place.odb: $(PNR_DIR)/place.sha $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_3_place.odb
 
 $(PNR_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/place.sha flow/setup.tcl flow/cts.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/place.sha flow/setup.tcl flow/cts.tcl flow/port_skew.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 	@echo cts: $(PNR_DIR)/3_cts.log
@@ -64,7 +64,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 
 $(PNR_DIR)/route.sha: $(PNR_DIR)/cts.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
 	@echo route: $(PNR_DIR)/4_5_route.log
@@ -74,12 +74,23 @@ route: $(PNR_DIR)/5_route.odb
 
 # Fill, checks and extracted timing at both corners; the GDS follows from the final DEF.
 $(PNR_DIR)/final.sha: $(PNR_DIR)/route.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/route.sha flow/setup.tcl flow/final.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/route.sha flow/setup.tcl flow/final.tcl flow/hold_buffers.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha $(PNR_DIR)/5_route.odb
 	@echo final: $(PNR_DIR)/6_final.log
 	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/6_final.log flow/final.tcl > /dev/null
 	@cat $(PNR_DIR)/6_final_timing.txt
+
+# Functional timing and port-register spread of the final layout at each sign-off corner, one
+# corner a session
+FINAL_CORNERS := SS TT FF
+
+$(PNR_DIR)/6_final_%.txt: $(PNR_DIR)/6_final.odb flow/corner_report.tcl flow/port_skew.tcl flow/path_kinds.tcl $(FUNC_SDC)
+	@$(FLOW_ENV) LIB_FILES='$(call kit_libs,$*) $(MACRO_LIB)' CORNER=$* FUNC_SDC=$(FUNC_SDC) \
+	  $(PNR_STAGE) -log $(PNR_DIR)/6_final_$*.log flow/corner_report.tcl > /dev/null
+	@grep -h 'wns\|port skew' $@
+
+final-corners: $(FINAL_CORNERS:%=$(PNR_DIR)/6_final_%.txt)
 
 FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -95,7 +106,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
 	  > $(PNR_DIR)/6_final_gds.log 2>&1 || { cat $(PNR_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PNR_DIR)/6_final_gds.log
 
-final: $(PNR_DIR)/6_final.gds
+final: $(PNR_DIR)/6_final.gds final-corners
 
 # CI gate on the final layout: router violations, slack at both corners, unrouted nets and
 # supply connections, each failing unless signoff/pending lists it
@@ -107,7 +118,7 @@ route-gate: final
 # functional timing at the slow corner by kind of path, and the placed cell count
 place-timing: $(PNR_DIR)/2_3_place_timing.txt
 
-$(PNR_DIR)/2_3_place_timing.txt: $(PNR_DIR)/2_3_place.odb flow/timing_report.tcl $(FUNC_SDC)
+$(PNR_DIR)/2_3_place_timing.txt: $(PNR_DIR)/2_3_place.odb flow/timing_report.tcl flow/path_kinds.tcl $(FUNC_SDC)
 	@echo timing: $@
 	@$(FLOW_ENV) FUNC_SDC=$(FUNC_SDC) STAGE=2_3_place $(PNR_STAGE) -log $(PNR_DIR)/2_3_place_timing.log \
 	  flow/timing_report.tcl > /dev/null

@@ -12,13 +12,68 @@ run_hook route
 global_route -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6 -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_congestion_repair.rpt
 check_placement -verbose
 save_stage 4_global_route
 
+source $flow_dir/port_skew.tcl
+estimate_parasitics -global_routing
+set summary [open $results/4_global_route_skew.txt w]
+foreach clock {clk csr_clk} {
+  port_register_skew $clock 25.0 $summary
+}
+close $summary
+
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+
+# Port registers against their mean, on extracted wires
+#
+# Registers far from the port-register mean move to a nearby clock net, and the moved pins are
+# routed again. The timing repair on the routed wires comes after, and one more pass after it
+# catches what the repair moved. Hold at the launch side comes last, since a moved clock pin
+# changes the hold of the paths around it.
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/5_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/5_route.spef
+  }
+}
+
+proc port_register_pass {} {
+  extract_for_timing
+  if {[balance_port_registers clk 15.0 30.0] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::results/5_route_drc.rpt -verbose 0
+  return 1
+}
+
+for {set pass 0} {$pass < 2 && [port_register_pass]} {incr pass} {}
 run_hook routed
+
+port_register_pass
+
+# Short paths that the repair left under the hold margin, padded at their launch side
+source $flow_dir/hold_launch.tcl
+extract_for_timing
+global_route -start_incremental
+if {[hold_launch_buffers 6.0 40.0]} {
+  detailed_placement
+}
+global_route -end_incremental
+detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+
 save_stage 5_route
+
+extract_for_timing
+set summary [open $results/5_route_skew.txt w]
+foreach clock {clk csr_clk} {
+  port_register_skew $clock 25.0 $summary
+}
+close $summary

@@ -1,0 +1,50 @@
+# Functional timing of the final layout at one corner, with that corner's libraries alone
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Port budgets count from the registers' mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+# A load set by the constraints is timed only once the parasitics are read again.
+read_spef $results/6_final.spef
+
+set summary [open $results/6_final_$corner.txt w]
+puts $summary "corner $corner"
+puts $summary [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+source [file join $flow_dir port_skew.tcl]
+foreach clock {clk csr_clk} {
+  port_register_skew $clock 25.0 $summary
+}
+
+source [file join $flow_dir path_kinds.tcl]
+foreach {kind options} $kinds {
+  foreach side {max min} {
+    set worst [find_timing_paths -path_delay $side -group_path_count 1 {*}$options]
+    if {![llength $worst]} {
+      puts $summary "${kind}_$side no_path"
+      continue
+    }
+    set path [lindex $worst 0]
+    puts $summary [format "%s_%s %.1f %s -> %s" $kind $side [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $summary

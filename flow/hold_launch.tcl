@@ -1,0 +1,45 @@
+# Hold at the launch side of short paths
+
+# The hold repair pads a short path at its end, and where that end also closes a long path it
+# gives up (the adder's sum bits, whose register is clocked after the addend's). A buffer between
+# the launching register and the path's first gate delays only the paths through that pin. It goes
+# in where hold at the fast corner is under the margin and setup through that pin has at least
+# the given slack. Returns the number of buffers.
+proc hold_launch_buffers {hold_margin setup_reserve} {
+  set count 0
+  set done [dict create]
+  foreach path [find_timing_paths -path_delay min -scene fast -slack_max $hold_margin \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    # the first gate input after the launching register's output
+    set load ""
+    set seen_output 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        break
+      }
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set seen_output 1
+      } elseif {$seen_output && $direction eq "input"} {
+        set load $pin
+        break
+      }
+    }
+    if {$load eq "" || [get_full_name $load] eq [get_full_name [get_property $path endpoint]]
+        || [dict exists $done [get_full_name $load]]} {
+      continue
+    }
+    set setup [get_property $load slack_max]
+    if {$setup eq "INF" || $setup < $setup_reserve} {
+      continue
+    }
+    dict set done [get_full_name $load] 1
+    set buffer [insert_buffer -load_pins $load -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name hold_launch -net_name hold_launch_net]
+    incr count
+    puts [format "hold at launch: %s gets %s, hold %.1f ps, setup %.1f ps through it" [get_full_name $load] \
+      [get_full_name $buffer] [get_property $path slack] $setup]
+  }
+  return $count
+}
