@@ -8,3 +8,7 @@ p40-5,2026-12-25,49dd049-dirty,40,final,7.9,0.0,5.9,0,0,35990.4,74273,hold repai
 p40-6,2026-12-25,6c75197-dirty,40,final,0.7,0.0,4.1,0,0,35990.4,74515,grid with M5 at 3.6 um and M7 at 10.8 um and an M8/M9 mesh at 5.4 and 10.8 um; sign-off static drop 1.38 % VDD and 1.37 % VSS (7.28 and 6.80 % in p40-5); power ir grid routing and drc pass
 so-1,2026-12-25,e648aa7,40,signoff,13.0,0.0,4.9,0,0,35990.4,74273,whole sign-off of the p40-5 layout; failed ir (7.28% VDD) structure (allowances missing) and record
 so-2,2026-12-25,92de6d5,40,signoff,5.8,0.0,3.7,0,0,35990.4,74515,whole sign-off of the p40-6 layout; 27 checks pass; port skew 39.7 ps at SS and 35.1 ps at TT against 33.3 open; ir 1.38%
+p40-7,2026-12-25,fef3717-dirty,40,final,-1.2,-1.2,4.9,0,0,35990.4,74003,port registers moved to nearby clock nets on the extracted layout; spread 21.9/16.5/13.2 ps at SS/TT/FF (44.6/38.3/34.3 in p40-6); hold margin 6 put a hold buffer on the worst setup path
+p40-8,2026-12-25,fef3717-dirty,40,final,9.4,0.0,3.2,0,0,35990.4,74190,hold repairs keep 5 ps of setup; two sum bits left at 3.2 and 3.8 ps of hold at FF (RSZ-0064)
+p40-9,2026-12-25,fef3717-dirty,40,final,9.4,0.0,3.8,0,0,35990.4,74191,launch-side hold buffers after the routed repair; the port pass after it undid one
+p40-10,2026-12-25,91a8d6d,40,final,9.4,0.0,5.4,0,0,35990.4,74192,port pass before the launch-side hold pass; sign-off --only slack and clocks: SS setup 14.2 ps and FF hold 5.5 ps and port skew 18.8 ps
