@@ -12,3 +12,5 @@ p40-7,2026-12-25,fef3717-dirty,40,final,-1.2,-1.2,4.9,0,0,35990.4,74003,port reg
 p40-8,2026-12-25,fef3717-dirty,40,final,9.4,0.0,3.2,0,0,35990.4,74190,hold repairs keep 5 ps of setup; two sum bits left at 3.2 and 3.8 ps of hold at FF (RSZ-0064)
 p40-9,2026-12-25,fef3717-dirty,40,final,9.4,0.0,3.8,0,0,35990.4,74191,launch-side hold buffers after the routed repair; the port pass after it undid one
 p40-10,2026-12-25,91a8d6d,40,final,9.4,0.0,5.4,0,0,35990.4,74192,port pass before the launch-side hold pass; sign-off --only slack and clocks: SS setup 14.2 ps and FF hold 5.5 ps and port skew 18.8 ps
+p40-11,2026-12-25,cdc6bab-dirty,40,final,6.4,0.0,-5.0,0,0,35990.4,73011,scan chains reordered by clock arrival in windows of 16 after the tree; 3668 scan hold buffers (5828); port pass after the repair broke hold in lane 28 ingress; not adopted
+p40-12,2026-12-25,cdc6bab-dirty,40,final,6.2,0.0,6.7,0,0,35990.4,71343,reorder keeping run ends and port window 20 ps; 7052 hold buffers (9934); sign-off slack: SS setup 11.5 ps and hold 2.4 ps at SS and 3.4 ps at FF on input ports; not adopted
