@@ -7,11 +7,12 @@ FINAL_DEF ?= $(FINAL_DATABASE:.odb=.def)
 FINAL_GDS ?= $(FINAL_DATABASE:.odb=.gds)
 HANDOFF_CORNERS := ss tt ff
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,acb.gds acb.lef acb.v acb.sdc placement.rst \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,acb.gds acb.lef acb_overlap.lef acb_keepout.tcl acb.v acb.sdc placement.rst \
   $(foreach corner,$(HANDOFF_CORNERS),acb_$(corner).lib acb_$(corner).spef))
 
 # The kit's libraries of one corner, and the bank's typical view, which stands in at every corner
-corner_libs = $(call kit_libs,$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))) $(MACRO_LIB)
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+corner_libs = $(call kit_libs,$(call upper,$(1))) $(MACRO_LIB)
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(HANDOFF_WORK) THREADS=$(THREADS) \
   HANDOFF_DATABASE=$(FINAL_DATABASE) HANDOFF_SPEF=$(HANDOFF_WORK)/acb.spef
@@ -25,19 +26,22 @@ $(HANDOFF_DIR)/acb.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb.v $(HANDOFF_WORK)/acb.spef &: $(FINAL_DATABASE) \
-    flow/handoff_abstract.tcl
+# The abstract draws the L as an OVERLAP shape, on a layer that acb_overlap.lef adds to the kit's,
+# and acb_keepout.tcl gives the top's placer the L as placement blockages.
+$(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb_overlap.lef $(HANDOFF_DIR)/acb_keepout.tcl $(HANDOFF_DIR)/acb.v \
+    $(HANDOFF_WORK)/acb.spef &: $(FINAL_DATABASE) flow/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: abstract, netlist and parasitics of $(FINAL_DATABASE)"
-	@$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/acb.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/acb.v \
+	@$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/acb.lef HANDOFF_OVERLAP=$(HANDOFF_DIR)/acb_overlap.lef \
+	  HANDOFF_KEEPOUT=$(HANDOFF_DIR)/acb_keepout.tcl HANDOFF_NETLIST=$(HANDOFF_DIR)/acb.v \
 	  $(PNR) -log $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl > /dev/null
 
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
 $(HANDOFF_DIR)/acb_%.spef: $(HANDOFF_WORK)/acb.spef
 	cp $< $@
 
-# The top times the block from these models, so they leave out the driving cell of the constraints:
-# the model generator would add its delay to every arc. Each corner is written in a session of its
+# The top times the block from these models, so they leave out the driving cell of the constraints,
+# whose delay a model generator may add to every arc. Each corner is written in a session of its
 # own, since with several corners loaded every model takes the slow clock-to-output delay.
 $(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -49,14 +53,15 @@ $(HANDOFF_DIR)/acb_%.lib: $(HANDOFF_WORK)/acb.spef $(HANDOFF_WORK)/views.sdc flo
 	  HANDOFF_CORNER=$* HANDOFF_MODEL=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/views_$*.log flow/handoff_views.tcl > /dev/null
 
-# functional constraints at the slow corner, resolved for the top
-$(HANDOFF_DIR)/acb.sdc: $(HANDOFF_WORK)/acb.spef $(FUNC_SDC) flow/handoff_views.tcl $(MACRO_LIB)
+# the constraints that the views were written from, resolved at the slow corner
+$(HANDOFF_DIR)/acb.sdc: $(HANDOFF_WORK)/acb.spef $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl $(MACRO_LIB)
 	@echo "handoff: constraints, $(HANDOFF_WORK)/constraints.log"
-	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,ss)' SDC_FILE=$(FUNC_SDC) HANDOFF_SDC=$@ \
+	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,ss)' SDC_FILE=$(HANDOFF_WORK)/views.sdc HANDOFF_SDC=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/constraints.log flow/handoff_views.tcl > /dev/null
 
-# The note names its run by the checkout's commit. doc/placement.rst is a copy made on request.
-HANDOFF_RUN ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+# The note names its layout by the DEF's checksum, which stays the same from one checkout to the
+# next, so the committed copy can equal the built one. doc/placement.rst is a copy made on request.
+HANDOFF_RUN ?= layout sha256 $(shell sha256sum $(FINAL_DEF) | cut -c1-16)
 
 $(HANDOFF_DIR)/placement.rst: $(FINAL_DEF) flow/placement_note.py flow/defread.py
 	@mkdir -p $(@D)
@@ -65,6 +70,123 @@ $(HANDOFF_DIR)/placement.rst: $(FINAL_DEF) flow/placement_note.py flow/defread.p
 
 doc/placement.rst: $(HANDOFF_DIR)/placement.rst
 	cp $< $@
+
+# Committed copies of the text views, which sign-off compares with the built ones
+HANDOFF_COPIES := acb.lef acb_overlap.lef acb_keepout.tcl acb_ss.lib acb_tt.lib acb_ff.lib placement.rst
+.PHONY: handoff-copies release-record
+
+handoff-copies: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES))
+	cp $^ handoff/
+
+# size and checksum of every view, as a table for the release record
+release-record: $(HANDOFF_VIEWS)
+	@$(PYTHON) flow/release_record.py $(HANDOFF_VIEWS)
+
+# Timing views against the layout
+#
+# Each corner's view is compared with the boundary timing of the final layout at that corner, read
+# by the router's timer on the parasitics that go to the top, with the functional constraints as
+# sign-off reads them. A figure passes within 3 ps, setup and
+# hold within another third of the delay on the wire behind their pin, which a view can only model
+# by the slew at the pin (up to 11 ps on the longest), and each kind of figure within 1.5 ps on its
+# median. A driving cell left in the views (7 to 17 ps on clk) or another corner's timing fails.
+VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
+OWN_CHECKS += views-check views-check-fails
+.PHONY: views-check views-check-fails
+
+$(VIEWS_CHECK_DIR)/reference_%.tsv: $(HANDOFF_WORK)/acb.spef $(FUNC_SDC) flow/views_reference.tcl $(MACRO_LIB)
+	@mkdir -p $(@D)
+	@echo "views-check: $* timing of the layout, $(VIEWS_CHECK_DIR)/reference_$*.log"
+	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,$*)' SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* \
+	  REFERENCE_FILE=$@ $(PNR) -log $(VIEWS_CHECK_DIR)/reference_$*.log flow/views_reference.tcl > /dev/null
+
+views-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acb_$(corner).lib \
+    $(VIEWS_CHECK_DIR)/reference_$(corner).tsv) flow/check_views.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/acb_$$corner.lib \
+	    --reference $(VIEWS_CHECK_DIR)/reference_$$corner.tsv --sdc $(FUNC_SDC) || status=1; \
+	done; exit $$status
+
+# The check must fail on a fast view with one clock-to-output arc 10% slow.
+views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_CHECK_DIR)/reference_ff.tsv flow/check_views.py \
+    tests/handoff/scale_arc.py
+	$(PYTHON) tests/handoff/scale_arc.py --view $< --pin 'drain_data[7]' --table cell_rise --factor 1.1 \
+	  --output $(VIEWS_CHECK_DIR)/acb_ff_scaled.lib
+	@if $(PYTHON) flow/check_views.py --view $(VIEWS_CHECK_DIR)/acb_ff_scaled.lib \
+	    --reference $(VIEWS_CHECK_DIR)/reference_ff.tsv --sdc $(FUNC_SDC) > $(VIEWS_CHECK_DIR)/scaled.txt; then \
+	  cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: the scaled arc passed"; exit 1; fi
+	@grep 'MISS output_max drain_data\[7\] rise' $(VIEWS_CHECK_DIR)/scaled.txt \
+	  || { cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: failed, but not on the scaled arc"; exit 1; }
+	@echo "views-check-fails: the scaled arc fails as it should"
+
+# The same comparison against sign-off's own timer and parasitics, which needs a sign-off run and
+# takes OpenROAD 10 to 20 minutes a corner, so it stays out of the own checks. The router's timer
+# and sign-off's read the block 10 to 25 ps apart, which the views cannot follow.
+SIGNOFF_OUT := $(BUILD)/signoff/acb
+VIEWS_SIGNOFF_DIR := $(HANDOFF_WORK)/check-signoff
+REFERENCE_STA := openroad -threads $(THREADS) -no_splash -exit
+.PHONY: views-check-signoff
+
+$(VIEWS_SIGNOFF_DIR)/reference_%.tsv: $(SIGNOFF_OUT)/layout/final.odb $(FUNC_SDC) flow/views_reference.tcl $(MACRO_LIB)
+	@mkdir -p $(@D)
+	@test -f $(SIGNOFF_OUT)/parasitics/$(call upper,$*).spef || { echo "views-check-signoff: no sign-off parasitics"; exit 1; }
+	@echo "views-check-signoff: $* timing of the layout, $(VIEWS_SIGNOFF_DIR)/reference_$*.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HANDOFF_DATABASE=$(SIGNOFF_OUT)/layout/final.odb \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(call upper,$*).spef LIB_FILES='$(call corner_libs,$*)' \
+	  SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* REFERENCE_FILE=$@ \
+	  $(REFERENCE_STA) flow/views_reference.tcl > $(VIEWS_SIGNOFF_DIR)/reference_$*.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_SIGNOFF_DIR)/reference_$*.log; rm -f $@; exit 1; }
+
+views-check-signoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acb_$(corner).lib \
+    $(VIEWS_SIGNOFF_DIR)/reference_$(corner).tsv) flow/check_views.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/acb_$$corner.lib \
+	    --reference $(VIEWS_SIGNOFF_DIR)/reference_$$corner.tsv --sdc $(FUNC_SDC) || status=1; \
+	done; exit $$status
+
+# The L at a small top
+#
+# The abstract must draw the L as its OVERLAP shape, keep every signal pin on the L's edges and
+# leave the notch empty. A small top then places the block and a few cells that its netlist pulls
+# towards the notch's pins, with the keep-out script: no cell may touch the L, and at least 10 of
+# the 20 must sit in the notch.
+OUTLINE_DIR := $(HANDOFF_WORK)/outline
+BLOCK_OUTLINE ?= $(dir $(FINAL_DATABASE))outline.txt
+OUTLINE_CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+OUTLINE_INPUTS := $(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb_overlap.lef $(HANDOFF_DIR)/acb_keepout.tcl \
+  tests/handoff/acb_top.v tests/handoff/place_top.tcl tests/handoff/check_outline.py
+OWN_CHECKS += outline-test outline-test-fails
+.PHONY: outline-test outline-test-fails
+
+# placement of the small top: $(1) abstract, $(2) folder
+place_top = mkdir -p $(2) && THREADS=$(THREADS) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  OVERLAP_LEF=$(HANDOFF_DIR)/acb_overlap.lef CELL_LEFS=$(OUTLINE_CELL_LEF) ABSTRACT=$(1) \
+  KEEPOUT=$(HANDOFF_DIR)/acb_keepout.tcl TOP_NETLIST=tests/handoff/acb_top.v PLACED_DEF=$(2)/placed.def \
+  $(PNR) -log $(2)/place.log tests/handoff/place_top.tcl > /dev/null
+check_outline = $(PYTHON) tests/handoff/check_outline.py --abstract $(1) --outline $(BLOCK_OUTLINE) \
+  --placed $(2)/placed.def --cell-lef $(OUTLINE_CELL_LEF)
+
+outline-test: $(OUTLINE_INPUTS)
+	@$(call place_top,$(HANDOFF_DIR)/acb.lef,$(OUTLINE_DIR)/good)
+	@$(call check_outline,$(HANDOFF_DIR)/acb.lef,$(OUTLINE_DIR)/good)
+
+# The test must fail on an abstract with a west pin moved 10 um into the body, and on one whose
+# OVERLAP shape takes the notch.
+outline-test-fails: $(OUTLINE_INPUTS) tests/handoff/bad_abstract.py
+	@for fault in pin overlap; do \
+	  folder=$(OUTLINE_DIR)/$$fault; mkdir -p $$folder; \
+	  case $$fault in \
+	    pin) option="--pin-inside psum_valid"; expected="pin off the L's edges: psum_valid ";; \
+	    overlap) option="--overlap-box"; expected="OVERLAP shapes cover [1-9][0-9.]* um2 outside the L";; \
+	  esac; \
+	  $(PYTHON) tests/handoff/bad_abstract.py --abstract $(HANDOFF_DIR)/acb.lef --output $$folder/acb.lef $$option \
+	    > /dev/null || exit 1; \
+	  $(call place_top,$$folder/acb.lef,$$folder) || exit 1; \
+	  if $(call check_outline,$$folder/acb.lef,$$folder) > $$folder/check.txt; then \
+	    cat $$folder/check.txt; echo "outline-test-fails: the $$fault fault passed"; exit 1; fi; \
+	  grep "$$expected" $$folder/check.txt \
+	    || { cat $$folder/check.txt; echo "outline-test-fails: the $$fault fault failed otherwise"; exit 1; }; \
+	done; echo "outline-test-fails: both faults fail as they should"
 
 # SLVT share, against the specification's cap of 25% of the standard cells
 VT_CAP_PERCENT ?= 25
