@@ -66,11 +66,13 @@ early-synth: $(NETLIST)
 early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
-# The whole sign-off, then the project's own checks, which run even where the command fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The hand-off views of the final layout, the whole sign-off, then the project's own checks, which
+# run even where the command fails. The views come first, as sign-off compares the committed copies
+# with them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: kit synth final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status

@@ -10,7 +10,7 @@ set die [$block getDieArea]
 # The die is the L's bounding box, and the floorplan fills the notch with one placement blockage
 # and an obstruction on every routing layer. They are removed in this session only, so the
 # abstract has no obstruction and no pin in the notch and the top can place the vector unit there.
-# The ASAP7 technology LEF defines no OVERLAP layer, so the L is not drawn as an OVERLAP shape.
+# The L itself is drawn as an OVERLAP obstruction below.
 set notch ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -50,8 +50,11 @@ proc um {dbu} {
 }
 set in_obstructions 0
 set clipped 0
-set output {}
+set output [list "# acb abstract, written by 'make handoff' with flow/handoff_abstract.tcl. Regenerate it, do not edit it."]
 foreach line $lines {
+  if {[llength $output] == 1 && [string match "#*" $line]} {
+    continue
+  }
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstructions 1
   }
@@ -75,10 +78,78 @@ foreach line $lines {
   }
   incr clipped
 }
+puts "handoff: $clipped obstructions clipped at the notch"
+
+# Outline
+#
+# OpenROAD's detailed placer keeps cells off a block's OVERLAP shapes alone, where it has them, and
+# off its whole box otherwise. The kit's technology LEF has its OVERLAP layer commented out, so the layer comes
+# in a LEF of its own, which the top reads with read_lef -tech after the kit's, before this abstract.
+set outline [join [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMin] \
+  [$die xMax] $notch_bottom $notch_left $notch_bottom $notch_left [$die yMax] [$die xMin] [$die yMax]] {um $dbu}]]
+set at [lsearch -regexp $output {^\s*OBS\s*$}]
+if {$at < 0} {
+  set at [lsearch -exact $output "END [$block getName]"]
+  set output [linsert $output $at "  OBS" "  END"]
+}
+set output [linsert $output [expr {$at + 1}] "    LAYER OVERLAP ;" "      POLYGON $outline ;"]
+
 set lef [open $::env(HANDOFF_LEF) w]
 puts -nonewline $lef [join $output "\n"]
 close $lef
-puts "handoff: $clipped obstructions clipped at the notch"
+puts "handoff: outline $outline"
+
+# Placement keep-out for the top
+#
+# The router's detailed placer takes no notice of OVERLAP shapes and keeps cells off the whole box,
+# so the top also gets a script that blocks the L's two legs and lets its placer see the block as a
+# cover cell while it places. The block must be a block again before the power grid and routing.
+set body [list [list [$die xMin] [$die yMin] [$die xMax] $notch_bottom] \
+  [list [$die xMin] $notch_bottom $notch_left [$die yMax]]]
+set script [open $::env(HANDOFF_KEEPOUT) w]
+puts $script "# Placement keep-out of the acb block's L, written by 'make handoff' with flow/handoff_abstract.tcl."
+puts $script "# The two rectangles are the L's legs in um from the block's origin, the notch lies outside them."
+puts $script "set acb_legs {[lmap box $body {lmap dbu $box {um $dbu}}]}"
+puts $script {
+# Hard placement blockages over the legs of INSTANCE, which must be placed unrotated
+proc acb_notch_open {instance_name} {
+  set block [ord::get_db_block]
+  set instance [$block findInst $instance_name]
+  if {$instance eq "NULL"} {
+    error "acb_notch_open: no instance $instance_name"
+  }
+  set orient [$instance getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "acb_notch_open: $instance_name is placed $orient, only R0, MX, MY and R180 are handled"
+  }
+  set box [$instance getBBox]
+  foreach leg $::acb_legs {
+    lassign [lmap value $leg {ord::microns_to_dbu $value}] left bottom right top
+    if {$orient in {MY R180}} {
+      lassign [list [expr {[$box xMax] - $right}] [expr {[$box xMax] - $left}]] left right
+    } else {
+      lassign [list [expr {[$box xMin] + $left}] [expr {[$box xMin] + $right}]] left right
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {[$box yMax] - $top}] [expr {[$box yMax] - $bottom}]] bottom top
+    } else {
+      lassign [list [expr {[$box yMin] + $bottom}] [expr {[$box yMin] + $top}]] bottom top
+    }
+    odb::dbBlockage_create $block $left $bottom $right $top
+  }
+  [$instance getMaster] setType COVER
+}
+
+proc acb_notch_close {instance_name} {
+  [[[ord::get_db_block] findInst $instance_name] getMaster] setType BLOCK
+}}
+close $script
+
+set layer [open $::env(HANDOFF_OVERLAP) w]
+puts $layer "# OVERLAP layer for the abstract [file tail $::env(HANDOFF_LEF)], written by 'make handoff' with flow/handoff_abstract.tcl."
+puts $layer "VERSION 5.8 ;"
+puts $layer "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\nEND LIBRARY"
+close $layer
 
 write_verilog $::env(HANDOFF_NETLIST)
 

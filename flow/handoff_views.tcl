@@ -25,4 +25,18 @@ if {[info exists ::env(HANDOFF_MODEL)]} {
   read_spef $::env(HANDOFF_SPEF)
   set corner $::env(HANDOFF_CORNER)
   write_timing_model -library_name acb_$corner -cell_name acb $::env(HANDOFF_MODEL)
+
+  # The view names its own make target, in place of the comment lines that open the model.
+  set model [open $::env(HANDOFF_MODEL)]
+  set text [read $model]
+  close $model
+  set head [string first "library (" $text]
+  if {$head < 0} {
+    error "handoff: $::env(HANDOFF_MODEL) has no library group"
+  }
+  set model [open $::env(HANDOFF_MODEL) w]
+  puts $model "/* acb timing view, corner $corner, written by 'make handoff' with flow/handoff_views.tcl. */"
+  puts $model "/* In each output pin, the timing group with an sdf_cond holds the early (minimum) delays. */"
+  puts -nonewline $model [regsub -line {^\s*/\*.*\*/\s*\n} [string range $text $head end] ""]
+  close $model
 }

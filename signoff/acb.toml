@@ -60,6 +60,36 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[31]"]
 reason = "registers are 32-bit words, so the byte offset is ignored, and no register has a writable bit 31"
 
+# Hand-off views for the NPU top, committed under handoff/ and written again by 'make handoff'
+# from the final layout, ahead of sign-off in 'make signoff'
+[[rebuilt]]
+committed = "handoff/acb.lef"
+built = "build/handoff/acb.lef"
+
+[[rebuilt]]
+committed = "handoff/acb_overlap.lef"
+built = "build/handoff/acb_overlap.lef"
+
+[[rebuilt]]
+committed = "handoff/acb_keepout.tcl"
+built = "build/handoff/acb_keepout.tcl"
+
+[[rebuilt]]
+committed = "handoff/acb_ss.lib"
+built = "build/handoff/acb_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/acb_tt.lib"
+built = "build/handoff/acb_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/acb_ff.lib"
+built = "build/handoff/acb_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/placement.rst"
+built = "build/handoff/placement.rst"
+
 # Faults in the project's own checks, each planted in a built file of the copy. make -o takes the
 # damaged file's stage as built, so the check reads the damage instead of running the flow again.
 [[fault]]
