@@ -2,86 +2,321 @@
 Silkworm-ACB integration
 ========================
 
-``acb`` is the accumulation buffer of one matrix core. It is hardened once as
-a flat block and placed 16 times in the NPU, each copy with its vector unit
-in the notch of its L-shaped outline. Its ports, registers and cycle-level
-rules are in *Silkworm-ACB interface*, and its architecture and floorplan in
-*Silkworm-ACB specification*.
+``acb`` is the accumulation buffer of one matrix core. It has 40 lanes in 20
+banks of ``fakeregfile_128x64`` and runs at 1.5 GHz in ASAP7. It is hardened
+once as a flat block and placed 16 times in the NPU, each copy with its vector
+unit in the notch of its L-shaped outline. Its ports, registers and
+cycle-level rules are in *Silkworm-ACB interface*, and its architecture,
+floorplan and grid in *Silkworm-ACB specification*.
 
-Views
-=====
+Unless another run is named, the figures below come from the closing layout,
+p40-10, and from the sign-off slack and clock checks on it, as recorded in
+*p40-10: the closing layout*, section Sign-off on this layout. Every slack item
+and every clock measurement passed there, in both modes at SS, TT and FF.
 
-``make handoff`` builds every view below in ``build/handoff/`` from the final
-layout of one clean sign-off run, and ``make doc/placement.rst`` copies its
-placement note into the documents as *Placement of lanes and banks*.
+Clocks
+======
 
-===========  ==================================================================
-View         Content
-===========  ==================================================================
-GDS          the routed block, merged with the kit's cells
-LEF          the L's bounding box as the outline, pins, routing obstructions
-             on M1 to M7 clipped to the L, supply pins on M9
-Liberty      the block's timing at SS, TT and FF, without power
-Netlist      the final Verilog netlist with scan chains stitched
-SPEF         parasitics extracted from the routed block, the same file for
-             every corner because the kit has one set of extraction rules
-SDC          the block's functional constraints at SS
-===========  ==================================================================
+===========  ============  ========================================
+Port         Period        Source
+===========  ============  ========================================
+``clk``      666.667 ps    the core clock, 1.5 GHz
+``csr_clk``  1,333.333 ps  ``clk`` divided by two outside the block
+===========  ============  ========================================
 
-The LEF's size is the whole bounding box, 252.72 x 145.80 um. The kit's
-technology LEF has its OVERLAP layer commented out, so the L cannot be drawn
-as an OVERLAP shape. The notch, from (126.36, 73.44) to the northeast corner,
-is instead left free of every pin and obstruction, and the NPU floorplan must
-place the vector unit there itself rather than rely on the abstract to keep
-other blocks out.
+The rising edges of ``csr_clk`` coincide with every other rising edge of
+``clk``. The top must deliver the two clocks to the block's ports with those
+coinciding edges within 20 ps of each other, at every corner and in both
+modes. The block's constraints add exactly those 20 ps to every path between
+the two clocks (40 ps of setup and 28 ps of hold uncertainty, against 20 ps
+and 8 ps elsewhere), so a larger offset at the ports is not covered. In the
+shift mode both ports carry the same 100 MHz scan clock.
 
-The SRAM macro has only a typical timing view, so its paths at SS and FF rest
-on that view with twice the usual derate. The block's power comes from
-sign-off and rests on a macro model scaled to 2.0 mW a bank at full rate, so
-it is an estimate.
+The insertion delay of each clock is the mean clock arrival at its port
+registers, the 2,618 registers on ``clk`` and the 206 on ``csr_clk`` that face
+a port. The top balances its own tree to these figures. They are the same in
+the shift mode.
 
-Clocks and resets
-=================
+======  ==============  ==============
+Corner  ``clk``         ``csr_clk``
+======  ==============  ==============
+SS      280.4 ps        271.8 ps
+TT      204.6 ps        199.9 ps
+FF      161.3 ps        157.6 ps
+======  ==============  ==============
 
-``csr_clk`` must be ``clk`` divided by two from the same source, with its
-rising edges on every other rising edge of ``clk``. At the block's ports the
-two clocks must arrive within 20 ps of each other, at every corner and in
-both modes, because the block's timing allows exactly that much between them.
-In the shift mode both ports carry the same 100 MHz scan clock. The block is
-timed with a ``BUFx4_ASAP7_75t_L`` driving each input, the clocks included,
-and with 4 fF on each output.
+The port registers stay close to that mean. The largest distance on ``clk`` is
+18.8 ps at SS (13.4 ps at TT, 11.0 ps at FF), against the 33.3 ps that
+sign-off allows. On ``csr_clk`` it is 10.2 ps at SS against 66.7 ps.
+
+Port budgets
+============
+
+A budget is the neighbour's share of the period. Once the clock tree is built
+it counts from the mean clock arrival at the port registers above, and before
+the tree from the ideal clock edge. An input budget is the latest time after
+that arrival at which the data may reach the pin, and an output budget is the
+time the neighbour needs between the pin and the next edge.
+
+==================================================  ===========  ========  ========  ===
+Ports                                               Clock        Edge      Max       Min
+==================================================  ===========  ========  ========  ===
+``psum_*``                                          ``clk``      west      300 ps    0
+``drain_*``                                         ``clk``      notch     267 ps    0
+``rst_n``, ``layer_start``, ``layer_done``          ``clk``      south     333 ps    0
+``scan_in``, ``scan_out`` (functional mode)         ``clk``      south     333 ps    0
+``csr_rst_n``, ``irq``                              ``csr_clk``  south     333 ps    0
+``axil_*``                                          ``csr_clk``  south     733 ps    0
+every port (shift mode)                             scan clock   all       2,000 ps  0
+==================================================  ===========  ========  ========  ===
+
+The minimum of 0 means that an input may change as soon as the clock has
+reached the port registers, and that no output changes before then. The block
+was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input, the clocks
+included, and with 4 fF on every output, in both modes. The timing views leave
+that driving cell out, so the top times the ports with its own drivers and
+loads.
+
+Resets and the drain
+====================
 
 ``rst_n`` must be held low for at least four ``clk`` cycles and ``csr_rst_n``
 for at least two ``csr_clk`` cycles, in any order. One pulse of two
 ``csr_clk`` cycles on both meets both.
 
-The drain contract
-==================
-
 The array cannot stall, so the vector unit carries the drain's flow control.
 Counting from the last cycle with ``drain_valid`` low, it may hold
-``drain_ready`` low in at most three cycles with ``drain_valid`` high. Only a
-cycle with ``drain_valid`` low restores that allowance. A vector unit that
-keeps to this never loses a result. One that breaks it loses results, which
-the block counts in DROP_COUNT and flags in STATUS.OVERFLOW.
+``drain_ready`` low in at most three cycles with ``drain_valid`` high, and only
+a cycle with ``drain_valid`` low restores that allowance. A vector unit that
+breaks this loses results, which the block counts in DROP_COUNT and flags in
+STATUS.OVERFLOW.
 
-Placement and power
+Outline and pins
+================
+
+The bounding box is 252.72 x 145.80 um with its origin at the south-west
+corner. The notch runs from (126.36, 73.44) to the north-east corner
+(252.72, 145.80) and is 126.36 x 72.36 um. This leaves a west leg 126.36 um
+wide over the full height and a south leg 73.44 um high under the notch.
+
+The 2,714 signal pins lie on four edges. The counts are those of the p40-10
+layout. The floorplan places the pins, so they are the same in every layout
+of this floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 8 46 8
+
+   * - Edge
+     - Span (um)
+     - Layer
+     - Pins
+     - Count
+   * - West
+     - x = 0, y 1.1 to 144.7
+     - M4
+     - ``psum_data`` (1,280), ``psum_valid``, ``psum_first``, ``psum_last``,
+       ``psum_group`` (2)
+     - 1,285
+   * - Notch west
+     - x = 126.36, y 74.6 to 144.6
+     - M4
+     - ``drain_data[1279:768]``, lanes 24 to 39
+     - 512
+   * - Notch south
+     - y = 73.44, x 127.5 to 251.6
+     - M5
+     - ``drain_data[767:0]``, lanes 0 to 23 (768), ``drain_valid``,
+       ``drain_ready``, ``drain_row`` (7), ``drain_group`` (2)
+     - 779
+   * - South
+     - y = 0, x 86.9 to 165.8
+     - M5
+     - ``axil_*`` (106), ``clk``, ``csr_clk``, ``rst_n``, ``csr_rst_n``,
+       ``layer_start``, ``layer_done``, ``irq``, ``scan_en``, ``scan_in`` (12),
+       ``scan_out`` (12)
+     - 138
+
+The psum pins run from lane 0 at the south end of the west edge to lane 39 at
+the north end, and face the reduction network. The drain controls sit on the
+notch's south edge next to its inner corner. *Placement of lanes and banks*
+gives the position of every bank and the pin span of every lane pair from the
+routed layout, and it is the reference for the NPU floorplan.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block's grid, 23 for VDD and 23 for
+VSS. Each strap is 1.6 um wide, and the straps of one rail stand at a 10.8 um
+pitch. Measured from the block's west edge, the VSS straps start at
+5.68 + 10.8k um and the VDD straps at 8.28 + 10.8k um (k = 0 to 22), so every
+VDD strap lies 2.6 um east of a VSS strap. The 11 straps of each rail over the
+west leg run from y = 1.07 to 144.73 um, and the 12 over the south leg's east
+part stop at 72.44 um, under the notch. The grid below them is described in
+*Silkworm-ACB specification*, section Power grid and layers.
+
+The static drop is 1.38% on VDD and 1.37% on VSS (9.6 mV each), against a
+limit of 3% per rail, from sign-off's analysis in run p40-6 (*p40-6: supply
+grid for the static drop*). That analysis assumes that the supply enters
+ideally at the block's M9 pin straps. The grid has not changed since, and the
+drop check was not run again on p40-10. The top's grid must land on every
+strap and hold its own drop within its own share, outside those 3%.
+
+The L in the abstract
+=====================
+
+The kit's technology LEF has its OVERLAP layer commented out, so the L comes
+in three files, all written by ``make handoff`` from the final layout:
+
+``acb.lef``
+  The abstract. Its size is the whole bounding box. It has the pins, the
+  routing obstructions on M1 to M7 clipped to the L, the supply pins on M9, and
+  the L as one OVERLAP polygon. The notch holds no pin and no obstruction.
+
+``acb_overlap.lef``
+  The OVERLAP layer alone. The top reads it with ``read_lef -tech`` after the
+  kit's technology LEF and before ``acb.lef``, so the OVERLAP shape is kept.
+
+``acb_keepout.tcl``
+  A placement keep-out for a placer that ignores OVERLAP shapes. OpenROAD's
+  own detailed placer keeps cells out of the OVERLAP shape alone, but the
+  router's detailed placer keeps them off the whole box. For that placer the
+  top sources the script and calls ``acb_notch_open INSTANCE`` before global
+  placement. This puts hard placement blockages over the two legs and lets the
+  placer treat the block as a cover cell. ``acb_notch_close INSTANCE`` must
+  follow detailed placement, before the power grid and routing, which need the
+  block as a block again.
+
+``make outline-test`` places a small top round the block with these files.
+It checks that the abstract draws the L as its OVERLAP shape, that every
+signal pin lies on an edge of the L and that the notch is empty. It then
+checks that no top cell touches the L and that at least 10 of the 20 cells
+that its netlist pulls towards the drain pins sit in the notch.
+``make outline-test-fails`` shows the test failing on an abstract with a west
+pin moved into the body and on one whose OVERLAP shape covers the notch. Both
+run after sign-off in ``make signoff``.
+
+Placing sixteen copies
+======================
+
+The keep-out script handles R0, MX, MY and R180 and refuses any other
+orientation, so the block is not rotated by 90 degrees. The notch, with the
+vector unit in it, lies at the north-east corner in R0, the south-east in MX,
+the north-west in MY and the south-west in R180, and the psum pins then face
+west in R0 and MX and east in MY and R180.
+
+The block is 540 rows of 0.27 um high and 4,680 sites of 0.054 um wide. Its
+own 532 rows run from y = 1.08 to 144.72 um, and the M1 rails at both ends are
+VSS, so the rails are symmetric about the block's horizontal centre line. An
+MX copy therefore has the same rail on every row as an R0 copy. To keep the
+block's rails in step with the top's rows in either orientation, its south
+edge should sit on a row boundary of the top where the top's rail is VSS.
+
+MX keeps every M9 strap at the same x, so an M9 pattern that meets the R0
+copies meets the MX copies as well. MY and R180 mirror the straps about the
+block's vertical centre line. Their VDD straps then start at 5.24 + 10.8k um
+and their VSS straps at 7.84 + 10.8k um from the instance's west edge, with
+VDD west of VSS, and no shift brings both rails onto the R0 pattern. A top
+that places MY or R180 copies must draw M9 straps of their own pattern over
+them.
+
+The rest is for the top to check. The abstract states no SYMMETRY, so the top
+must make sure that its tools accept the orientations it uses. The outline
+test places the block in R0 only. The top's own placement, grid and rail
+checks must pass on every mirrored copy.
+
+Scan
+====
+
+The block has twelve chains, with ``scan_in[11:0]``, ``scan_out[11:0]`` and
+``scan_en`` on the south edge. ``scan_en`` is 0 in the functional mode. In the
+shift mode it is 1, and both clock ports carry the same 100 MHz scan clock.
+The chains are stitched by location after global placement, and the order of
+their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-10 they hold
+the 20,815 flops as follows:
+
+=================================  ==============  =================================
+Chains                             Length (flops)  Output for a bit shifted in
+=================================  ==============  =================================
+0, 2, 4, 7, 9                      1,734           as shifted in
+1, 3, 5, 6, 8, 10, 11              1,735           inverted
+=================================  ==============  =================================
+
+Every flop is an ``SDFHx1``, which has only a QN output, so every flop inverts
+the shifted data. A bit in the k-th flop of a chain has been inverted k times,
+and the pattern generator must take those inversions from the netlist. The
+lockup latch and the buffer at each ``scan_out`` do not invert.
+
+Chain 11 is the only one that passes from one clock to the other. It holds
+1,529 flops on ``clk``, then the lockup latch ``scan_lockup_11`` on ``clk``,
+then the 206 flops on ``csr_clk``. This crossing is why the 20 ps between the
+two clock ports also holds in the shift mode.
+
+What is an estimate
 ===================
 
-The ingress pins run the full height of the west edge, in lane order from
-lane 0 at the south end, and face the reduction network. The drain pins sit on
-the notch's two inner edges, with the drain controls at its inner corner.
-Clocks, resets, ``layer_start``, ``layer_done``, ``irq``, AXI4-Lite and scan
-pins sit on the south edge.
+The bank macro has only a typical timing view. The block is timed with that
+view at every corner and with twice the usual derate on the bank (0.90 and
+1.10 against 0.95 and 1.05), so every path that touches a bank at SS and FF is
+an estimate.
 
-The block has 40 lanes in 20 banks. Lanes 0 to 7 (banks 0 to 3) sit in the
-south leg and lanes 8 to 39 (banks 4 to 19) in four columns of four banks in
-the west leg. The upper half of the west leg (lanes 24 to 39) drains into the
-notch's west edge, and the rest drains into its south edge. The placement
-note gives the position of every bank and the pin span of every bank's lanes
-from the routed layout, and it is the reference for the NPU floorplan.
+Each bank is counted at the specified 2.0 mW at full read and write rate,
+40 mW for the twenty. The kit's Liberty for the macro would give about 9.6 mW
+a bank, so the flow and sign-off read a copy of it made at build time whose
+energies give 2.0 mW. Every power figure of the block rests on that copy,
+including the 108.3 mW at TT of the whole sign-off of p40-6 (*so-2: whole
+sign-off on the denser grid*).
 
-The supply pins are the M9 straps of the block's grid. The block's static
-drop of 3% per rail is measured from those pins, so the NPU grid that feeds
-them must hold its own drop within its own share. Each bank is counted at
-2.0 mW at full read and write rate, 40 mW for the twenty.
+The drop given under `Supply`_ is static, and no dynamic drop was analysed.
+
+Views
+=====
+
+``make signoff`` first runs ``make handoff``, which writes every view below
+into ``build/handoff/`` from the final database of the layout that the same
+sign-off run then checks (``build/pnr/6_final.odb``). The project's own checks
+on the views follow sign-off.
+
+=============  ===========================  =====================================================
+View           Files                        Content
+=============  ===========================  =====================================================
+GDS            ``acb.gds``                  the routed block, merged with the kit's cells
+LEF            ``acb.lef``,                 the abstract and its OVERLAP layer, as in
+               ``acb_overlap.lef``          `The L in the abstract`_
+Keep-out       ``acb_keepout.tcl``          placement blockages over the L's legs
+Netlist        ``acb.v``                    the final database written as Verilog, scan chains
+                                            stitched
+Liberty        ``acb_ss.lib``,              timing at SS, TT and FF, each written in a session of
+               ``acb_tt.lib``,              its own corner from the functional constraints without
+               ``acb_ff.lib``               their driving cell, so no arc (``clk`` and ``csr_clk``
+                                            included) carries its delay
+SPEF           ``acb_ss.spef``,             parasitics of the routed block, the same file at every
+               ``acb_tt.spef``,             corner because the kit has one set of extraction rules
+               ``acb_ff.spef``
+SDC            ``acb.sdc``                  the functional constraints that the views were written
+                                            from, resolved at SS
+Lane note      ``placement.rst``            *Placement of lanes and banks*
+=============  ===========================  =====================================================
+
+In the Liberty views the setup and hold constraints hold the block's on-chip
+variation derates, while the delays (clock to output and the clock tree) are
+nominal, and the top applies its own derate to them. The early clock-to-output
+delays are in the timing groups with an ``sdf_cond``.
+
+The text views, which are both LEF files, the keep-out script, the three
+Liberty views and the lane note, are also committed under ``handoff/``.
+Sign-off checks that each committed copy equals the one just built, with the
+Liberty figures allowed to differ by 1%, and ``make handoff-copies`` refreshes
+the copies after a new layout. The lane note names its layout by the first 16
+digits of the DEF's SHA-256 checksum. The copies committed now name
+``ff7b2b70a51824b8``, the layout in ``build/pnr``, and not p40-10
+(``21368c0782767c77``), so they must be written again once the closing layout
+is the final one.
+
+``make views-check`` compares each Liberty view with the final layout's own
+timing at its corner: setup and hold at the ``psum_*`` inputs, clock to output
+at the ``drain_*`` outputs and the latency at ``clk`` and ``csr_clk``.
+``make views-check-signoff`` makes the same comparison with sign-off's timer
+and parasitics. ``make release-record`` lists every view with its size and
+checksum, and ``make doc/placement.rst`` copies the lane note into the
+documents.
