@@ -28,15 +28,32 @@ $(HANDOFF_DIR)/acb.gds: $(FINAL_GDS)
 
 # The abstract draws the L as an OVERLAP shape, on a layer that acb_overlap.lef adds to the kit's,
 # and acb_keepout.tcl gives the top's placer the L as placement blockages.
-$(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb_overlap.lef $(HANDOFF_DIR)/acb_keepout.tcl $(HANDOFF_DIR)/acb.v \
-    $(HANDOFF_WORK)/acb.spef &: $(FINAL_DATABASE) flow/handoff_abstract.tcl
+$(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb_overlap.lef $(HANDOFF_DIR)/acb_keepout.tcl $(HANDOFF_DIR)/acb.v &: \
+    $(FINAL_DATABASE) flow/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: abstract, netlist and parasitics of $(FINAL_DATABASE)"
+	@echo "handoff: abstract and netlist of $(FINAL_DATABASE)"
 	@$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/acb.lef HANDOFF_OVERLAP=$(HANDOFF_DIR)/acb_overlap.lef \
 	  HANDOFF_KEEPOUT=$(HANDOFF_DIR)/acb_keepout.tcl HANDOFF_NETLIST=$(HANDOFF_DIR)/acb.v \
 	  $(PNR) -log $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl > /dev/null
 
-# The kit has one set of extraction rules, so every corner gets the same parasitics.
+# Timing views and parasitics
+#
+# The parasitics come from OpenROAD, extracted from the final DEF with the same rules, via
+# resistances and extraction corner as sign-off's, so they equal sign-off's own. The kit has one set
+# of extraction rules, so every corner gets the same parasitics. The router writes the views on
+# them: OpenROAD's timing model sets the derates aside and has no early clock-to-output arc.
+VIEWS_STA := openroad -threads $(THREADS) -no_splash -exit
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEF_FILES='$(FINAL_LEFS)' HANDOFF_DEF=$(FINAL_DEF) \
+  HANDOFF_SPEF=$(HANDOFF_WORK)/acb.spef
+
+# session of OpenROAD: $(1) script, $(2) log
+views_sta = $(VIEWS_STA) $(1) > $(2) 2>&1 || { tail -n 5 $(2); exit 1; }
+
+$(HANDOFF_WORK)/acb.spef: $(FINAL_DEF) flow/views_extract.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: parasitics of $(FINAL_DEF), $(HANDOFF_WORK)/extract.log"
+	@$(VIEWS_ENV) $(call views_sta,flow/views_extract.tcl,$(HANDOFF_WORK)/extract.log)
+
 $(HANDOFF_DIR)/acb_%.spef: $(HANDOFF_WORK)/acb.spef
 	cp $< $@
 
@@ -85,11 +102,12 @@ release-record: $(HANDOFF_VIEWS)
 # Timing views against the layout
 #
 # Each corner's view is compared with the boundary timing of the final layout at that corner, read
-# by the router's timer on the parasitics that go to the top, with the functional constraints as
-# sign-off reads them. A figure passes within 3 ps, setup and
-# hold within another third of the delay on the wire behind their pin, which a view can only model
-# by the slew at the pin (up to 11 ps on the longest), and each kind of figure within 1.5 ps on its
-# median. A driving cell left in the views (7 to 17 ps on clk) or another corner's timing fails.
+# by OpenROAD on the same parasitics, with the functional constraints as sign-off reads them. These
+# parasitics equal sign-off's own, so no separate comparison with a sign-off run is needed. A figure
+# passes within 3 ps and each kind of figure within 1.5 ps on its median. OpenROAD puts the wire
+# behind an input pin on the driving cell, so the reference gives that wire as 0 and the check's
+# allowance of a third of it adds nothing. A driving cell left in the views (7 to 17 ps on clk) or
+# another corner's timing fails.
 VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
 OWN_CHECKS += views-check views-check-fails
 .PHONY: views-check views-check-fails
@@ -97,8 +115,8 @@ OWN_CHECKS += views-check views-check-fails
 $(VIEWS_CHECK_DIR)/reference_%.tsv: $(HANDOFF_WORK)/acb.spef $(FUNC_SDC) flow/views_reference.tcl $(MACRO_LIB)
 	@mkdir -p $(@D)
 	@echo "views-check: $* timing of the layout, $(VIEWS_CHECK_DIR)/reference_$*.log"
-	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,$*)' SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* \
-	  REFERENCE_FILE=$@ $(PNR) -log $(VIEWS_CHECK_DIR)/reference_$*.log flow/views_reference.tcl > /dev/null
+	@$(VIEWS_ENV) LIB_FILES='$(call corner_libs,$*)' SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* REFERENCE_FILE=$@ \
+	  $(call views_sta,flow/views_reference.tcl,$(VIEWS_CHECK_DIR)/reference_$*.log)
 
 views-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acb_$(corner).lib \
     $(VIEWS_CHECK_DIR)/reference_$(corner).tsv) flow/check_views.py
@@ -115,34 +133,9 @@ views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_CHECK_DIR)/reference_ff.tsv
 	@if $(PYTHON) flow/check_views.py --view $(VIEWS_CHECK_DIR)/acb_ff_scaled.lib \
 	    --reference $(VIEWS_CHECK_DIR)/reference_ff.tsv --sdc $(FUNC_SDC) > $(VIEWS_CHECK_DIR)/scaled.txt; then \
 	  cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: the scaled arc passed"; exit 1; fi
-	@grep 'MISS output_max drain_data\[7\] rise' $(VIEWS_CHECK_DIR)/scaled.txt \
+	@grep -E '^ +output_max .* drain_data\[7\] rise$$' $(VIEWS_CHECK_DIR)/scaled.txt \
 	  || { cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: failed, but not on the scaled arc"; exit 1; }
 	@echo "views-check-fails: the scaled arc fails as it should"
-
-# The same comparison against sign-off's own timer and parasitics, which needs a sign-off run and
-# takes OpenROAD 10 to 20 minutes a corner, so it stays out of the own checks. The router's timer
-# and sign-off's read the block 10 to 25 ps apart, which the views cannot follow.
-SIGNOFF_OUT := $(BUILD)/signoff/acb
-VIEWS_SIGNOFF_DIR := $(HANDOFF_WORK)/check-signoff
-REFERENCE_STA := openroad -threads $(THREADS) -no_splash -exit
-.PHONY: views-check-signoff
-
-$(VIEWS_SIGNOFF_DIR)/reference_%.tsv: $(SIGNOFF_OUT)/layout/final.odb $(FUNC_SDC) flow/views_reference.tcl $(MACRO_LIB)
-	@mkdir -p $(@D)
-	@test -f $(SIGNOFF_OUT)/parasitics/$(call upper,$*).spef || { echo "views-check-signoff: no sign-off parasitics"; exit 1; }
-	@echo "views-check-signoff: $* timing of the layout, $(VIEWS_SIGNOFF_DIR)/reference_$*.log"
-	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HANDOFF_DATABASE=$(SIGNOFF_OUT)/layout/final.odb \
-	  HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(call upper,$*).spef LIB_FILES='$(call corner_libs,$*)' \
-	  SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* REFERENCE_FILE=$@ \
-	  $(REFERENCE_STA) flow/views_reference.tcl > $(VIEWS_SIGNOFF_DIR)/reference_$*.log 2>&1 \
-	  || { tail -n 5 $(VIEWS_SIGNOFF_DIR)/reference_$*.log; rm -f $@; exit 1; }
-
-views-check-signoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acb_$(corner).lib \
-    $(VIEWS_SIGNOFF_DIR)/reference_$(corner).tsv) flow/check_views.py
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/acb_$$corner.lib \
-	    --reference $(VIEWS_SIGNOFF_DIR)/reference_$$corner.tsv --sdc $(FUNC_SDC) || status=1; \
-	done; exit $$status
 
 # The L at a small top
 #
