@@ -308,15 +308,18 @@ Liberty views and the lane note, are also committed under ``handoff/``.
 Sign-off checks that each committed copy equals the one just built, with the
 Liberty figures allowed to differ by 1%, and ``make handoff-copies`` refreshes
 the copies after a new layout. The lane note names its layout by the first 16
-digits of the DEF's SHA-256 checksum. The copies committed now name
-``ff7b2b70a51824b8``, the layout in ``build/pnr``, and not p40-10
-(``21368c0782767c77``), so they must be written again once the closing layout
-is the final one.
+digits of the DEF's SHA-256 checksum.
 
 ``make views-check`` compares each Liberty view with the final layout's own
-timing at its corner: setup and hold at the ``psum_*`` inputs, clock to output
-at the ``drain_*`` outputs and the latency at ``clk`` and ``csr_clk``.
-``make views-check-signoff`` makes the same comparison with sign-off's timer
-and parasitics. ``make release-record`` lists every view with its size and
-checksum, and ``make doc/placement.rst`` copies the lane note into the
-documents.
+timing at its corner, read on the same parasitics as sign-off reads them:
+setup and hold at the ``psum_*`` inputs, clock to output at the ``drain_*``
+outputs and the latency at ``clk`` and ``csr_clk``. Setup and hold agree
+within 2.6 ps on their medians, but the views give clock to output 8.3 to
+9.3 ps and clock latency 3.5 to 4.7 ps later than the layout (medians from FF
+to SS), so the check fails and the views are not yet exact there. Until they
+are, the top must keep 9 ps of hold margin on paths that start at ``drain_*``,
+or time the block flat from its netlist and SPEF. The later delays are on the
+safe side for setup.
+
+``make release-record`` lists every view with its size and checksum, and
+``make doc/placement.rst`` copies the lane note into the documents.

@@ -89,9 +89,10 @@ def numbers(values):
 
 
 class Table:
-    def __init__(self, template, values):
+    def __init__(self, template, values, indices=None):
         self.variables = template["variables"]
-        self.indices = template["indices"]
+        self.indices = [indices.get(number, index) for number, index in enumerate(template["indices"], 1)] \
+            if indices else template["indices"]
         flat = numbers(values)
         if len(self.indices) == 0:
             self.values = flat
@@ -175,7 +176,10 @@ def read_view(path):
                         template = templates.get(table_arguments[0]) if table_arguments else templates["scalar"]
                         if template is None:
                             raise LibertyError(f"pin {arguments[0]}: unknown template {table_arguments[0]}")
-                        arc["tables"][table_kind] = Table(template, table_body["values"][0])
+                        # A table may give its own indices in place of its template's.
+                        indices = {number: numbers(table_body[f"index_{number}"][0])
+                                   for number in (1, 2, 3) if f"index_{number}" in table_body}
+                        arc["tables"][table_kind] = Table(template, table_body["values"][0], indices)
                     arcs.append(arc)
                 capacitance = float(body.get("capacitance", ["0"])[0])
                 pins[arguments[0]] = {"capacitance": capacitance, "arcs": arcs}

@@ -152,7 +152,3 @@ puts $layer "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\nEND LIBRARY"
 close $layer
 
 write_verilog $::env(HANDOFF_NETLIST)
-
-# parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)

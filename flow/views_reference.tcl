@@ -1,10 +1,13 @@
 # Boundary timing of the final layout at one corner, as the timing views should give it
 
 set_thread_count $::env(THREADS)
-read_db $::env(HANDOFF_DATABASE)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # functional constraints as sign-off reads them, driving cells included
@@ -19,10 +22,6 @@ puts $output "corner\t$::env(HANDOFF_CORNER)"
 
 proc ps {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
-}
-
-proc worst {side args} {
-  lindex [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] 0
 }
 
 # Clock driver delay
@@ -79,68 +78,136 @@ foreach clock {clk csr_clk} {
     [format %.3f [expr {[tcl::mathfunc::max {*}$late] - [driver $clock max]}]] [slew $port max rise]] \t]
 }
 
+# Worst path of each port
+#
+# One search per side and edge covers a whole group of ports, which is many times faster than a
+# search from every port. A port's worst path can only be missed where an endpoint returned as many
+# paths as asked for, so the ports behind such an endpoint are searched again one at a time. Every
+# search frees the paths of the one before, so the figures are read as soon as a search is done.
+set paths_per_endpoint 8
+
+proc worst_figures {side edge direction ports figure} {
+  set named {}
+  foreach port $ports {
+    dict set named [get_full_name $port] $port
+  }
+  set key [expr {$direction eq "from" ? "startpoint" : "endpoint"}]
+
+  set worst {}
+  set count {}
+  set ends [find_timing_paths -path_delay $side -${edge}_${direction} $ports \
+    -group_path_count 100000000 -endpoint_path_count $::paths_per_endpoint -unique_paths_to_endpoint]
+  foreach end $ends {
+    set port [get_full_name [get_property $end $key]]
+    set endpoint [get_property $end endpoint]
+    dict lappend count [get_full_name $endpoint] $endpoint
+    if {![dict exists $worst $port] || [get_property $end slack] < [get_property [dict get $worst $port] slack]} {
+      dict set worst $port $end
+    }
+  }
+  set figures {}
+  dict for {port end} $worst {
+    dict set figures $port [$figure $end [dict get $named $port] $side $edge]
+  }
+
+  set again {}
+  if {$direction eq "from"} {
+    dict for {endpoint pins} $count {
+      if {[llength $pins] < $::paths_per_endpoint} {
+        continue
+      }
+      foreach start [all_fanin -to [lindex $pins 0] -startpoints_only] {
+        if {[dict exists $named [get_full_name $start]]} {
+          dict set again [get_full_name $start] 1
+        }
+      }
+    }
+  }
+  foreach port [dict keys $again] {
+    set end ""
+    foreach path [find_timing_paths -path_delay $side -${edge}_from [dict get $named $port] -group_path_count 1] {
+      if {$end eq "" || [get_property $path slack] < [get_property $end slack]} {
+        set end $path
+      }
+    }
+    dict unset figures $port
+    if {$end ne ""} {
+      dict set figures $port [$figure $end [dict get $named $port] $side $edge]
+    }
+  }
+  puts "views-reference: $side $edge $direction [llength $ports] ports, [llength $ends] paths,\
+    [dict size $again] ports searched alone"
+  return $figures
+}
+
 # Setup and hold at the psum inputs
 #
 # A requirement counts from the clock edge at the clock pin to the data edge at the data pin, so
-# neither driving cell is in it. Clock uncertainty stays out, since the top adds its own. Timers
-# differ on whether a path's first point holds the driving cell's delay, so the arrival at the data
-# pin is read from the report, as for the clocks, ahead of the path search whose results a report
-# would free.
-proc port_arrival {port side edge} {
-  set name [get_full_name $port]
-  with_output_to_variable text [list report_checks -path_delay $side -${edge}_from $port -format full -digits 4]
-  set pattern "^\\s+\[-0-9.\]+\\s+(\[-0-9.\]+)\\s+\[v^\] [string map {[ \\[ ] \\]} $name] \\(in\\)\$"
-  if {![regexp -line $pattern $text -> time]} {
-    return ""
+# neither driving cell is in it. Clock uncertainty stays out, since the top adds its own. The
+# timer puts the driving cell's delay on the wire from the port, together with the wire's own, so
+# the data path counts from the first cell and the wire column stays 0.
+proc input_figure {end port side edge} {
+  set points [get_property $end points]
+  set start [get_property [lindex $points 1] arrival]
+  set clock [get_full_name [$end target_clk]]
+  set capture [expr {$side eq "max" ? "min" : "max"}]
+  set data [expr {[ps [$end data_arrival_time]] - $start}]
+  set wire [expr {[get_property [lindex $points 1] arrival] - $start}]
+  set latency [expr {[ps [$end target_clk_delay]] - [driver $clock $capture]}]
+  set margin [ps [$end margin]]
+  if {$side eq "max"} {
+    set required [expr {$data + $margin - $latency}]
+  } else {
+    set required [expr {$latency + $margin - $data}]
   }
-  return $time
+  list [format %.3f $required] $clock [slew [get_ports $clock] $capture rise] [slew $port $side $edge] \
+    [format %.3f $wire]
 }
 
-foreach port [get_ports -filter "direction == input" psum_*] {
+set inputs [get_ports -filter "direction == input" psum_*]
+foreach side {max min} {
+  foreach edge {rise fall} {
+    set figures($side,$edge) [worst_figures $side $edge from $inputs input_figure]
+  }
+}
+
+foreach port $inputs {
   set name [get_full_name $port]
   foreach {side kind} {max setup min hold} {
     foreach edge {rise fall} {
-      set start [port_arrival $port $side $edge]
-      set end [worst $side -${edge}_from $port]
-      if {$end eq ""} {
-        puts $output "$kind\t$name\t$edge\tnone"
-        continue
-      }
-      if {$start eq ""} {
-        error "views-reference: no arrival at $name in its $side report"
-      }
-      set clock [get_full_name [$end target_clk]]
-      set data [expr {[ps [$end data_arrival_time]] - $start}]
-      set wire [expr {[get_property [lindex [get_property $end points] 1] arrival] - $start}]
-      set latency [expr {[ps [$end target_clk_delay]] - [driver $clock [expr {$side eq "max" ? "min" : "max"}]]}]
-      set margin [ps [$end margin]]
-      if {$kind eq "setup"} {
-        set required [expr {$data + $margin - $latency}]
+      if {[dict exists $figures($side,$edge) $name]} {
+        puts $output [join [list $kind $name $edge {*}[dict get $figures($side,$edge) $name]] \t]
       } else {
-        set required [expr {$latency + $margin - $data}]
+        puts $output "$kind\t$name\t$edge\tnone"
       }
-      puts $output [join [list $kind $name $edge [format %.3f $required] $clock \
-        [slew [get_ports $clock] [expr {$side eq "max" ? "min" : "max"}] rise] [slew $port $side $edge] \
-        [format %.3f $wire]] \t]
     }
   }
 }
 
 # Clock to output at the drain outputs
-foreach port [get_ports -filter "direction == output" drain_*] {
-  set name [get_full_name $port]
+proc output_figure {end port side edge} {
+  set clock [get_full_name [get_property $end startpoint_clock]]
   set load [format %.3f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
+  list [format %.3f [expr {[ps [$end data_arrival_time]] - [driver $clock $side]}]] $clock \
+    [slew [get_ports $clock] $side rise] $load
+}
+
+set outputs [get_ports -filter "direction == output" drain_*]
+foreach side {max min} {
+  foreach edge {rise fall} {
+    set figures($side,$edge) [worst_figures $side $edge to $outputs output_figure]
+  }
+}
+
+foreach port $outputs {
+  set name [get_full_name $port]
   foreach side {max min} {
     foreach edge {rise fall} {
-      set end [worst $side -${edge}_to $port]
-      if {$end eq ""} {
+      if {[dict exists $figures($side,$edge) $name]} {
+        puts $output [join [list output_$side $name $edge {*}[dict get $figures($side,$edge) $name]] \t]
+      } else {
         puts $output "output_$side\t$name\t$edge\tnone"
-        continue
       }
-      set clock [get_full_name [get_property $end startpoint_clock]]
-      set delay [expr {[ps [$end data_arrival_time]] - [driver $clock $side]}]
-      puts $output [join [list output_$side $name $edge [format %.3f $delay] $clock \
-        [slew [get_ports $clock] $side rise] $load] \t]
     }
   }
 }

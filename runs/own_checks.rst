@@ -48,7 +48,21 @@ folder and are not kept.
      - the reference model and the committed vectors
      - one wrong expectation; one edited result word
      - ``FAIL round 7/2``; ``FAIL result 48 differs``, exit 1
+   * - ``views-check``
+     - each corner's Liberty view and the layout's timing on sign-off's parasitics
+     - the FF view with the rising delay of ``drain_data[7]`` scaled by 1.1 (``make views-check-fails``)
+     - ``drain_data[7]`` becomes the worst clock-to-output gap, +33.9 ps; the unscaled views fail
+       too, on clock-to-output (+8.3 to +9.3 ps) and latency, which ``signoff/pending`` lists
+   * - ``outline-test``
+     - the abstract, the OVERLAP layer and a small top placed round the block
+     - one pin moved inside the L; an OVERLAP shape over the whole box (``make outline-test-fails``)
+     - ``pin off the L's edges: psum_valid``; ``OVERLAP shapes cover 9143.41 um2 outside the L``
    * - testbench
      - the RTL
      - the STATUS clear acting in both core cycles; S5 or S7 forwarding disabled
      - the ``csr`` run fails; the smoke and ``stale`` runs fail
+
+Sign-off plants five faults of its own in these checks on every release run (``[[fault]]`` in
+``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
+share pushed to 30%, the notch moved and a bank write three cycles late. The last runs only with
+``--release``, since it runs the bench twice.

@@ -46,7 +46,7 @@ def main():
             break
         position = group_end
 
-    table = re.search(rf"\b{args.table}\([^)]*\)\s*\{{\s*values\((.*?)\);", group, flags=re.S)
+    table = re.search(rf"\b{args.table}\([^)]*\)\s*\{{[^}}]*?values\((.*?)\);", group, flags=re.S)
 
     def scale(match):
         return f"{float(match.group(0)) * args.factor:.2f}"
