@@ -361,11 +361,10 @@ def congestion_picture(args):
         legend.append((f"{text} ({count[tracks]:,} gcells)", colour))
     overflow = sum(tracks for _, tracks in entries)
     kinds = ", ".join(f"{number:,} {kind}" for kind, number in sorted(kinds.items()))
-    title = (f"{Path(args.report).name}: {len(entries):,} gcells over the adjusted capacity ({kinds}), "
-             f"{overflow:,} tracks over in all")
+    title = f"{Path(args.report).name}: {len(entries):,} gcells over the adjusted capacity ({kinds})"
     sizes = sorted(round(x2 - x1, 3) for (x1, _, x2, _), _ in entries)
-    note = (f"Gcells of {sizes[len(sizes) // 2]:.2f} um over the capacity left after the flow holds back "
-            f"a quarter of each layer's tracks, on the placement of {Path(args.def_file).name}.")
+    note = (f"Gcells of {sizes[len(sizes) // 2]:.2f} um over the capacity left once a quarter of each "
+            f"layer's tracks is held back, {overflow:,} tracks over in all.")
     save(layout, design, layers, bank_labels(design, cells), legend, title, note, args.outputs)
     print(f"{len(entries)} gcells over capacity by {overflow} tracks")
 
