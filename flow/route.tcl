@@ -69,6 +69,43 @@ if {[hold_launch_buffers 6.0 40.0]} {
 global_route -end_incremental
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
 
+# Inputs straight into registers
+#
+# Every input that switches must reach logic through a buffer. The port buffers of the placement
+# leave out inputs whose loads are all registers, which then count on a hold buffer. Where the
+# repairs left none (a scan input next to its first flop), a buffer goes in beside the port.
+set core [[ord::get_db_block] getCoreArea]
+set inset [ord::microns_to_dbu 1.0]
+set input_buffers 0
+global_route -start_incremental
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk csr_clk scan_en} || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer \
+    -net_name input_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "input buffer: [$bterm getName]"
+  incr input_buffers
+}
+if {$input_buffers} {
+  detailed_placement
+}
+global_route -end_incremental
+detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+
 save_stage 5_route
 
 extract_for_timing
