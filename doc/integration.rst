@@ -9,10 +9,9 @@ unit in the notch of its L-shaped outline. Its ports, registers and
 cycle-level rules are in *Silkworm-ACB interface*, and its architecture,
 floorplan and grid in *Silkworm-ACB specification*.
 
-Unless another run is named, the figures below come from the closing layout,
-p40-10, and from the sign-off slack and clock checks on it, as recorded in
-*p40-10: the closing layout*, section Sign-off on this layout. Every slack item
-and every clock measurement passed there, in both modes at SS, TT and FF.
+Unless another run is named, the figures below come from the release run
+so-4 on layout p40-13 (*so-4: release run on layout p40-13*), where every
+check of sign-off passed in both modes at SS, TT and FF.
 
 Clocks
 ======
@@ -99,7 +98,7 @@ corner. The notch runs from (126.36, 73.44) to the north-east corner
 (252.72, 145.80) and is 126.36 x 72.36 um. This leaves a west leg 126.36 um
 wide over the full height and a south leg 73.44 um high under the notch.
 
-The 2,714 signal pins lie on four edges. The counts are those of the p40-10
+The 2,714 signal pins lie on four edges. The counts are those of the p40-13
 layout. The floorplan places the pins, so they are the same in every layout
 of this floorplan.
 
@@ -155,12 +154,11 @@ west leg run from y = 1.07 to 144.73 um, and the 12 over the south leg's east
 part stop at 72.44 um, under the notch. The grid below them is described in
 *Silkworm-ACB specification*, section Power grid and layers.
 
-The static drop is 1.38% on VDD and 1.37% on VSS (9.6 mV each), against a
-limit of 3% per rail, from sign-off's analysis in run p40-6 (*p40-6: supply
-grid for the static drop*). That analysis assumes that the supply enters
-ideally at the block's M9 pin straps. The grid has not changed since, and the
-drop check was not run again on p40-10. The top's grid must land on every
-strap and hold its own drop within its own share, outside those 3%.
+The static drop is 1.57% on VDD (11.0 mV) and 1.39% on VSS (9.8 mV), against
+a limit of 3% per rail, from sign-off's analysis in so-4. That analysis
+assumes that the supply enters ideally at the block's M9 pin straps. The top's
+grid must land on every strap and hold its own drop within its own share,
+outside those 3%.
 
 The L in the abstract
 =====================
@@ -232,7 +230,7 @@ The block has twelve chains, with ``scan_in[11:0]``, ``scan_out[11:0]`` and
 ``scan_en`` on the south edge. ``scan_en`` is 0 in the functional mode. In the
 shift mode it is 1, and both clock ports carry the same 100 MHz scan clock.
 The chains are stitched by location after global placement, and the order of
-their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-10 they hold
+their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-13 they hold
 the 20,815 flops as follows:
 
 =================================  ==============  =================================
@@ -264,8 +262,7 @@ Each bank is counted at the specified 2.0 mW at full read and write rate,
 40 mW for the twenty. The kit's Liberty for the macro would give about 9.6 mW
 a bank, so the flow and sign-off read a copy of it made at build time whose
 energies give 2.0 mW. Every power figure of the block rests on that copy,
-including the 108.3 mW at TT of the whole sign-off of p40-6 (*so-2: whole
-sign-off on the denser grid*).
+including the 108.1 mW at TT of so-4.
 
 The drop given under `Supply`_ is static, and no dynamic drop was analysed.
 
