@@ -4,7 +4,10 @@ so-4: release run on layout p40-13
 ``make signoff SIGNOFF_FLAGS=--release`` ran at commit e1f0baa from an empty build folder. It
 synthesised the RTL, ran the flow to GDS (the layout equals p40-13 bit for bit), wrote the hand-off
 views, ran ``signoff`` with the release bars and then the project's own checks. It compared its
-figures with those that the record run of so-3 wrote for p40-10, and all lay within 2%::
+figures with those that the record run of so-3 wrote for p40-10, and all lay within 2%. Sign-off
+can't record in a release run, so ``signoff run --record --only slack,power,placement,routing,
+size,bench`` on the same build then renewed ``runs/signoff.csv`` with this layout's figures (hold
+5.5 ps, 704,045 um of wire)::
 
     PASS  rebuilt      7 of 7 items passed, 20 s
     PASS  electrical   13 of 13 items passed, 590 s
