@@ -35,7 +35,7 @@ if {[info exists ::env(HANDOFF_MODEL)]} {
     error "handoff: $::env(HANDOFF_MODEL) has no library group"
   }
   set model [open $::env(HANDOFF_MODEL) w]
-  puts $model "/* acb timing view, corner $corner, written by 'make handoff' with flow/handoff_views.tcl. */"
+  puts $model "/* acb timing model of the router, corner $corner, written by 'make handoff' with flow/handoff_views.tcl. */"
   puts $model "/* In each output pin, the timing group with an sdf_cond holds the early (minimum) delays. */"
   puts -nonewline $model [regsub -line {^\s*/\*.*\*/\s*\n} [string range $text $head end] ""]
   close $model

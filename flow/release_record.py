@@ -15,6 +15,21 @@ def digest(path):
     return sha.hexdigest()
 
 
+def digest_without_date(path):
+    """SHA-256 of a SPEF file without its *DATE line, which holds the time of the extraction."""
+    sha = hashlib.sha256()
+    dated = 0
+    with open(path, "rb") as handle:
+        for line in handle:
+            if line.startswith(b"*DATE "):
+                dated += 1
+                continue
+            sha.update(line)
+    if dated != 1:
+        sys.exit(f"release-record: {path} has {dated} *DATE lines, expected one")
+    return sha.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", nargs="+", help="files of the hand-off set")
@@ -36,6 +51,13 @@ def main():
         print(f"   * - ``{os.path.basename(path)}``")
         print(f"     - {os.path.getsize(path):,}")
         print(f"     - ``{digest(path)}``")
+    parasitics = [path for path in sorted(args.views, key=os.path.basename) if path.endswith(".spef")]
+    if parasitics:
+        print()
+        print("SHA-256 of the parasitics without their ``*DATE`` line:")
+        print()
+        for path in parasitics:
+            print(f"- ``{os.path.basename(path)}``: ``{digest_without_date(path)}``")
 
 
 if __name__ == "__main__":

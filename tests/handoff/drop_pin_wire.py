@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Copy a Liberty view with one input pin's wire taken out of its capacitance, as a bad input for
+check_views.py: the pin keeps only the given capacitance of the cell behind it."""
+
+import argparse
+import re
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--view", required=True)
+    parser.add_argument("--pin", required=True)
+    parser.add_argument("--capacitance", type=float, required=True, help="fF left on the pin")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.view) as handle:
+        lines = handle.read().split("\n")
+    try:
+        start = lines.index(f'    pin("{args.pin}") {{')
+    except ValueError:
+        raise SystemExit(f"drop-pin-wire: no pin {args.pin}")
+    changed = 0
+    removed = None
+    value = f"{args.capacitance:.6f}"
+    for number in range(start + 1, len(lines)):
+        line = lines[number]
+        if re.match(r"\s*(pin|bus)\s*\(", line) or re.match(r"\s*timing\s*\(", line):
+            break
+        match = re.match(r"(\s*)(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([-0-9.eE]+)\s*;", line)
+        if match:
+            if match.group(2) == "capacitance":
+                removed = float(match.group(3)) - args.capacitance
+            lines[number] = f"{match.group(1)}{match.group(2)} : {value};"
+            changed += 1
+            continue
+        match = re.match(r"(\s*)(rise_capacitance_range|fall_capacitance_range)\s*\(", line)
+        if match:
+            lines[number] = f"{match.group(1)}{match.group(2)} ({value}, {value});"
+            changed += 1
+    if changed != 5 or removed is None:
+        raise SystemExit(f"drop-pin-wire: {args.pin} has {changed} of the 5 capacitance lines")
+    if removed <= 0:
+        raise SystemExit(f"drop-pin-wire: {args.pin} holds no more than {args.capacitance} fF")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"drop-pin-wire: {args.output}: {removed:.2f} fF of wire taken out of {args.pin}")
+
+
+if __name__ == "__main__":
+    main()
