@@ -40,32 +40,35 @@ $(HANDOFF_DIR)/acb.lef $(HANDOFF_DIR)/acb_overlap.lef $(HANDOFF_DIR)/acb_keepout
 #
 # The parasitics come from OpenROAD, extracted from the final DEF with the same rules, via
 # resistances and extraction corner as sign-off's, so they equal sign-off's own. The kit has one set
-# of extraction rules, so every corner gets the same parasitics. The router writes the views on
-# them: OpenROAD's timing model sets the derates aside and has no early clock-to-output arc.
+# of extraction rules, so every corner gets the same parasitics. Their *DATE line is left empty.
 VIEWS_STA := openroad -threads $(THREADS) -no_splash -exit
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEF_FILES='$(FINAL_LEFS)' HANDOFF_DEF=$(FINAL_DEF) \
   HANDOFF_SPEF=$(HANDOFF_WORK)/acb.spef
 
-# session of OpenROAD: $(1) script, $(2) log
-views_sta = $(VIEWS_STA) $(1) > $(2) 2>&1 || { tail -n 5 $(2); exit 1; }
+# session of a timer: $(1) command, $(2) script, $(3) log
+views_session = $(1) $(2) > $(3) 2>&1 || { tail -n 5 $(3); exit 1; }
 
 $(HANDOFF_WORK)/acb.spef: $(FINAL_DEF) flow/views_extract.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: parasitics of $(FINAL_DEF), $(HANDOFF_WORK)/extract.log"
-	@$(VIEWS_ENV) $(call views_sta,flow/views_extract.tcl,$(HANDOFF_WORK)/extract.log)
+	@$(VIEWS_ENV) $(call views_session,$(VIEWS_STA),flow/views_extract.tcl,$(HANDOFF_WORK)/extract.log)
+	@# the writer's *DATE line holds the time of the run; the hand-off's parasitics hold none, so that
+	@# the same layout gives the same file
+	@grep -q '^\*DATE ' $@ || { echo "handoff: $@ has no *DATE line"; exit 1; }
+	@sed -i 's/^\*DATE .*/*DATE ""/' $@
 
 $(HANDOFF_DIR)/acb_%.spef: $(HANDOFF_WORK)/acb.spef
 	cp $< $@
 
-# The top times the block from these models, so they leave out the driving cell of the constraints,
-# whose delay a model generator may add to every arc. Each corner is written in a session of its
-# own, since with several corners loaded every model takes the slow clock-to-output delay.
+# The router writes a model of each corner in a session of its own, since with several corners
+# loaded every model takes the slow clock-to-output delays. Its constraints leave out the driving
+# cell, whose delay a model generator may add to every arc.
 $(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^\s*set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/acb_%.lib: $(HANDOFF_WORK)/acb.spef $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl $(MACRO_LIB)
-	@echo "handoff: $* timing model, $(HANDOFF_WORK)/views_$*.log"
+$(HANDOFF_WORK)/router_%.lib: $(HANDOFF_WORK)/acb.spef $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl $(MACRO_LIB)
+	@echo "handoff: $* timing model of the router, $(HANDOFF_WORK)/views_$*.log"
 	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,$*)' SDC_FILE=$(HANDOFF_WORK)/views.sdc \
 	  HANDOFF_CORNER=$* HANDOFF_MODEL=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/views_$*.log flow/handoff_views.tcl > /dev/null
@@ -75,6 +78,58 @@ $(HANDOFF_DIR)/acb.sdc: $(HANDOFF_WORK)/acb.spef $(HANDOFF_WORK)/views.sdc flow/
 	@echo "handoff: constraints, $(HANDOFF_WORK)/constraints.log"
 	@$(HANDOFF_ENV) LIB_FILES='$(call corner_libs,ss)' SDC_FILE=$(HANDOFF_WORK)/views.sdc HANDOFF_SDC=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/constraints.log flow/handoff_views.tcl > /dev/null
+
+# The small top
+#
+# A BUFx4_ASAP7_75t_L on every input and clock pin and 4 fF on every output, the boundary that the
+# block's constraints give. OpenSTA times it with the block as a view, or as the final netlist with
+# its parasitics moved under the instance and each port's wire joined to the top's net.
+VIEWS_TOP_DIR := $(HANDOFF_WORK)/top
+VIEWS_TOP_SDC := constraints/acb_views_top.sdc
+TOP_STA := sta -threads $(THREADS) -no_splash -exit
+TOP_ENV = THREADS=$(THREADS) TOP_NETLIST=$(VIEWS_TOP_DIR)/acb_views_top.v TOP_SDC=$(VIEWS_TOP_SDC) \
+  BLOCK_NETLIST=$(HANDOFF_DIR)/acb.v TOP_SPEF=$(VIEWS_TOP_DIR)/acb_views_top.spef BLOCK_SPEF=$(HANDOFF_WORK)/acb.spef
+TOP_INPUTS := $(VIEWS_TOP_DIR)/acb_views_top.v $(VIEWS_TOP_SDC) flow/views_top.tcl $(MACRO_LIB)
+
+# top session: $(1) corner, $(2) script, $(3) figures, $(4) log, $(5) more variables
+top_session = $(TOP_ENV) LIB_FILES='$(call corner_libs,$(1))' CORNER=$(1) FIGURES_FILE=$(3) $(5) \
+  $(call views_session,$(TOP_STA),$(2),$(4))
+
+$(VIEWS_TOP_DIR)/acb_views_top.v: $(HANDOFF_DIR)/acb.v flow/views_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/views_top.py --netlist $< --output $@
+
+$(VIEWS_TOP_DIR)/acb_views_top.spef: $(HANDOFF_WORK)/acb.spef flow/views_top_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/views_top_spef.py --spef $< --output $@
+
+# the layout flat in the top
+$(VIEWS_TOP_DIR)/layout_%.tsv: $(TOP_INPUTS) $(VIEWS_TOP_DIR)/acb_views_top.spef $(HANDOFF_DIR)/acb.v
+	@echo "views: $* timing of the layout in the top, $(VIEWS_TOP_DIR)/layout_$*.log"
+	@$(call top_session,$*,flow/views_top.tcl,$@,$(VIEWS_TOP_DIR)/layout_$*.log,BLOCK=layout)
+
+# the router's model in the top, and the arrival and slew that the top's driver gives each pin
+$(VIEWS_TOP_DIR)/router_%.tsv $(VIEWS_TOP_DIR)/pins_%.tsv &: $(HANDOFF_WORK)/router_%.lib $(TOP_INPUTS)
+	@echo "views: $* timing of the router's model in the top, $(VIEWS_TOP_DIR)/router_$*.log"
+	@$(call top_session,$*,flow/views_top.tcl,$(VIEWS_TOP_DIR)/router_$*.tsv,$(VIEWS_TOP_DIR)/router_$*.log,\
+	  BLOCK=view VIEW_LIB=$< PINS_FILE=$(VIEWS_TOP_DIR)/pins_$*.tsv)
+
+# the layout alone from ideal ramps at its pins, as the model writer sees it
+$(VIEWS_TOP_DIR)/ramp_%.tsv: $(VIEWS_TOP_DIR)/pins_%.tsv $(VIEWS_TOP_SDC) flow/views_ramp.tcl $(HANDOFF_DIR)/acb.v \
+    $(HANDOFF_WORK)/acb.spef $(MACRO_LIB)
+	@echo "views: $* timing of the layout from ideal ramps, $(VIEWS_TOP_DIR)/ramp_$*.log"
+	@$(call top_session,$*,flow/views_ramp.tcl,$@,$(VIEWS_TOP_DIR)/ramp_$*.log,PINS_FILE=$<)
+
+# every step's figures stay for the record
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/router_$(corner).lib \
+  $(addprefix $(VIEWS_TOP_DIR)/,router_$(corner).tsv pins_$(corner).tsv ramp_$(corner).tsv layout_$(corner).tsv))
+
+# The view: the router's model with the boundary terms that its writer leaves out
+$(HANDOFF_DIR)/acb_%.lib: $(HANDOFF_WORK)/router_%.lib $(VIEWS_TOP_DIR)/router_%.tsv $(VIEWS_TOP_DIR)/ramp_%.tsv \
+    $(VIEWS_TOP_DIR)/layout_%.tsv $(VIEWS_TOP_SDC) flow/views_boundary.py flow/views_common.py
+	@$(PYTHON) flow/views_boundary.py --view $< --view-figures $(VIEWS_TOP_DIR)/router_$*.tsv \
+	  --ramp-figures $(VIEWS_TOP_DIR)/ramp_$*.tsv --layout-figures $(VIEWS_TOP_DIR)/layout_$*.tsv \
+	  --sdc $(VIEWS_TOP_SDC) --output $@ | tee $(VIEWS_TOP_DIR)/boundary_$*.txt
 
 # The note names its layout by the DEF's checksum, which stays the same from one checkout to the
 # next, so the committed copy can equal the built one. doc/placement.rst is a copy made on request.
@@ -101,41 +156,49 @@ release-record: $(HANDOFF_VIEWS)
 
 # Timing views against the layout
 #
-# Each corner's view is compared with the boundary timing of the final layout at that corner, read
-# by OpenROAD on the same parasitics, with the functional constraints as sign-off reads them. These
-# parasitics equal sign-off's own, so no separate comparison with a sign-off run is needed. A figure
-# passes within 3 ps and each kind of figure within 1.5 ps on its median. OpenROAD puts the wire
-# behind an input pin on the driving cell, so the reference gives that wire as 0 and the check's
-# allowance of a third of it adds nothing. A driving cell left in the views (7 to 17 ps on clk) or
-# another corner's timing fails.
-VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
+# Each corner's view is timed in the small top and compared with the layout timed flat in the same
+# top: same drivers, loads, constraints and timer. A figure passes within 3 ps and each kind of
+# figure within 1.5 ps on its median. The boundary terms make the views agree at this boundary by
+# construction; the check holds the written files to it, each in its own corner.
 OWN_CHECKS += views-check views-check-fails
 .PHONY: views-check views-check-fails
 
-$(VIEWS_CHECK_DIR)/reference_%.tsv: $(HANDOFF_WORK)/acb.spef $(FUNC_SDC) flow/views_reference.tcl $(MACRO_LIB)
-	@mkdir -p $(@D)
-	@echo "views-check: $* timing of the layout, $(VIEWS_CHECK_DIR)/reference_$*.log"
-	@$(VIEWS_ENV) LIB_FILES='$(call corner_libs,$*)' SDC_FILE=$(FUNC_SDC) HANDOFF_CORNER=$* REFERENCE_FILE=$@ \
-	  $(call views_sta,flow/views_reference.tcl,$(VIEWS_CHECK_DIR)/reference_$*.log)
+$(VIEWS_TOP_DIR)/view_%.tsv: $(HANDOFF_DIR)/acb_%.lib $(TOP_INPUTS)
+	@echo "views-check: $* timing of the view in the top, $(VIEWS_TOP_DIR)/view_$*.log"
+	@$(call top_session,$*,flow/views_top.tcl,$@,$(VIEWS_TOP_DIR)/view_$*.log,BLOCK=view VIEW_LIB=$<)
 
-views-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acb_$(corner).lib \
-    $(VIEWS_CHECK_DIR)/reference_$(corner).tsv) flow/check_views.py
+# check of one view: $(1) view, $(2) its figures, $(3) corner
+check_view = $(PYTHON) flow/check_views.py --view $(1) --view-figures $(2) \
+  --layout-figures $(VIEWS_TOP_DIR)/layout_$(3).tsv --sdc $(VIEWS_TOP_SDC)
+
+views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_TOP_DIR)/view_$(corner).tsv \
+    $(VIEWS_TOP_DIR)/layout_$(corner).tsv) flow/check_views.py flow/views_common.py
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/acb_$$corner.lib \
-	    --reference $(VIEWS_CHECK_DIR)/reference_$$corner.tsv --sdc $(FUNC_SDC) || status=1; \
+	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/view_$$corner.tsv,$$corner) || status=1; \
 	done; exit $$status
 
-# The check must fail on a fast view with one clock-to-output arc 10% slow.
-views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_CHECK_DIR)/reference_ff.tsv flow/check_views.py \
-    tests/handoff/scale_arc.py
-	$(PYTHON) tests/handoff/scale_arc.py --view $< --pin 'drain_data[7]' --table cell_rise --factor 1.1 \
-	  --output $(VIEWS_CHECK_DIR)/acb_ff_scaled.lib
-	@if $(PYTHON) flow/check_views.py --view $(VIEWS_CHECK_DIR)/acb_ff_scaled.lib \
-	    --reference $(VIEWS_CHECK_DIR)/reference_ff.tsv --sdc $(FUNC_SDC) > $(VIEWS_CHECK_DIR)/scaled.txt; then \
-	  cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: the scaled arc passed"; exit 1; fi
-	@grep -E '^ +output_max .* drain_data\[7\] rise$$' $(VIEWS_CHECK_DIR)/scaled.txt \
-	  || { cat $(VIEWS_CHECK_DIR)/scaled.txt; echo "views-check-fails: failed, but not on the scaled arc"; exit 1; }
-	@echo "views-check-fails: the scaled arc fails as it should"
+# The check must fail on a fast view with one clock-to-output arc 10% slow, and on one whose pin
+# psum_data[269] has lost its wire (32 fF) and keeps 0.5 fF.
+VIEWS_FAULT_DIR := $(VIEWS_TOP_DIR)/faults
+
+views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_TOP_DIR)/layout_ff.tsv $(TOP_INPUTS) flow/check_views.py \
+    tests/handoff/scale_arc.py tests/handoff/drop_pin_wire.py
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	@for fault in arc wire; do \
+	  view=$(VIEWS_FAULT_DIR)/acb_ff_$$fault.lib; \
+	  case $$fault in \
+	    arc) $(PYTHON) tests/handoff/scale_arc.py --view $< --pin 'drain_data[7]' --table cell_rise --factor 1.1 \
+	           --output $$view || exit 1; expected='MISS output_max drain_data\[7\] rise:';; \
+	    wire) $(PYTHON) tests/handoff/drop_pin_wire.py --view $< --pin 'psum_data[269]' --capacitance 0.5 \
+	           --output $$view || exit 1; expected='MISS (setup|hold) psum_data\[269\] (rise|fall):';; \
+	  esac; \
+	  $(call top_session,ff,flow/views_top.tcl,$(VIEWS_FAULT_DIR)/$$fault.tsv,$(VIEWS_FAULT_DIR)/$$fault.log,\
+	    BLOCK=view VIEW_LIB=$$view) || exit 1; \
+	  if $(call check_view,$$view,$(VIEWS_FAULT_DIR)/$$fault.tsv,ff) > $(VIEWS_FAULT_DIR)/$$fault.txt; then \
+	    cat $(VIEWS_FAULT_DIR)/$$fault.txt; echo "views-check-fails: the $$fault fault passed"; exit 1; fi; \
+	  grep -E "$$expected" $(VIEWS_FAULT_DIR)/$$fault.txt \
+	    || { cat $(VIEWS_FAULT_DIR)/$$fault.txt; echo "views-check-fails: the $$fault fault failed otherwise"; exit 1; }; \
+	done; echo "views-check-fails: both faults fail as they should"
 
 # The L at a small top
 #
