@@ -158,23 +158,43 @@ release-record: $(HANDOFF_VIEWS)
 #
 # Each corner's view is timed in the small top and compared with the layout timed flat in the same
 # top: same drivers, loads, constraints and timer. A figure passes within 3 ps and each kind of
-# figure within 1.5 ps on its median. The boundary terms make the views agree at this boundary by
-# construction; the check holds the written files to it, each in its own corner.
+# figure within 1.5 ps on its median. The boundary terms make the views agree at the specified
+# boundary by construction, so that pass holds the written files to it, each in its own corner. A
+# second pass loads every output with 12 fF, which the boundary terms never saw: there the output
+# tables and the offsets' carry to another load are compared too.
 OWN_CHECKS += views-check views-check-fails
 .PHONY: views-check views-check-fails
+VIEWS_LOAD := 12
+VIEWS_LOAD_SDC := $(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/acb_views_top.sdc
 
 $(VIEWS_TOP_DIR)/view_%.tsv: $(HANDOFF_DIR)/acb_%.lib $(TOP_INPUTS)
 	@echo "views-check: $* timing of the view in the top, $(VIEWS_TOP_DIR)/view_$*.log"
 	@$(call top_session,$*,flow/views_top.tcl,$@,$(VIEWS_TOP_DIR)/view_$*.log,BLOCK=view VIEW_LIB=$<)
 
-# check of one view: $(1) view, $(2) its figures, $(3) corner
-check_view = $(PYTHON) flow/check_views.py --view $(1) --view-figures $(2) \
-  --layout-figures $(VIEWS_TOP_DIR)/layout_$(3).tsv --sdc $(VIEWS_TOP_SDC)
+$(VIEWS_LOAD_SDC): $(VIEWS_TOP_SDC)
+	@mkdir -p $(@D)
+	sed 's/^set_load 4 /set_load $(VIEWS_LOAD) /' $< > $@
+	@grep -q '^set_load $(VIEWS_LOAD) ' $@ || { echo "views-check: no load of $(VIEWS_LOAD) fF in $@"; rm $@; exit 1; }
 
-views-check: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_TOP_DIR)/view_$(corner).tsv \
-    $(VIEWS_TOP_DIR)/layout_$(corner).tsv) flow/check_views.py flow/views_common.py
+$(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/view_%.tsv: $(HANDOFF_DIR)/acb_%.lib $(TOP_INPUTS) $(VIEWS_LOAD_SDC)
+	@echo "views-check: $* timing of the view in the top with $(VIEWS_LOAD) fF, $(@D)/view_$*.log"
+	@$(call top_session,$*,flow/views_top.tcl,$@,$(@D)/view_$*.log,BLOCK=view VIEW_LIB=$< TOP_SDC=$(VIEWS_LOAD_SDC))
+
+$(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/layout_%.tsv: $(TOP_INPUTS) $(VIEWS_TOP_DIR)/acb_views_top.spef $(VIEWS_LOAD_SDC)
+	@echo "views-check: $* timing of the layout in the top with $(VIEWS_LOAD) fF, $(@D)/layout_$*.log"
+	@$(call top_session,$*,flow/views_top.tcl,$@,$(@D)/layout_$*.log,BLOCK=layout TOP_SDC=$(VIEWS_LOAD_SDC))
+
+# check of one view: $(1) view, $(2) its figures, $(3) the layout's figures, $(4) constraints
+check_view = $(PYTHON) flow/check_views.py --view $(1) --view-figures $(2) --layout-figures $(3) --sdc $(4)
+
+views-check: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(VIEWS_TOP_DIR)/,view_$(corner).tsv layout_$(corner).tsv \
+    load$(VIEWS_LOAD)/view_$(corner).tsv load$(VIEWS_LOAD)/layout_$(corner).tsv)) flow/check_views.py flow/views_common.py
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/view_$$corner.tsv,$$corner) || status=1; \
+	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/view_$$corner.tsv,\
+	    $(VIEWS_TOP_DIR)/layout_$$corner.tsv,$(VIEWS_TOP_SDC)) || status=1; \
+	  echo "views-check: outputs loaded with $(VIEWS_LOAD) fF"; \
+	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/view_$$corner.tsv,\
+	    $(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/layout_$$corner.tsv,$(VIEWS_LOAD_SDC)) || status=1; \
 	done; exit $$status
 
 # The check must fail on a fast view with one clock-to-output arc 10% slow, and on one whose pin
@@ -194,11 +214,60 @@ views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_TOP_DIR)/layout_ff.tsv $(TO
 	  esac; \
 	  $(call top_session,ff,flow/views_top.tcl,$(VIEWS_FAULT_DIR)/$$fault.tsv,$(VIEWS_FAULT_DIR)/$$fault.log,\
 	    BLOCK=view VIEW_LIB=$$view) || exit 1; \
-	  if $(call check_view,$$view,$(VIEWS_FAULT_DIR)/$$fault.tsv,ff) > $(VIEWS_FAULT_DIR)/$$fault.txt; then \
+	  if $(call check_view,$$view,$(VIEWS_FAULT_DIR)/$$fault.tsv,$(VIEWS_TOP_DIR)/layout_ff.tsv,$(VIEWS_TOP_SDC)) \
+	      > $(VIEWS_FAULT_DIR)/$$fault.txt; then \
 	    cat $(VIEWS_FAULT_DIR)/$$fault.txt; echo "views-check-fails: the $$fault fault passed"; exit 1; fi; \
 	  grep -E "$$expected" $(VIEWS_FAULT_DIR)/$$fault.txt \
 	    || { cat $(VIEWS_FAULT_DIR)/$$fault.txt; echo "views-check-fails: the $$fault fault failed otherwise"; exit 1; }; \
 	done; echo "views-check-fails: both faults fail as they should"
+
+# The views with other drivers and loads than the specified ones
+#
+# A probe, not a check: the views are exact at the specified boundary, and this shows how far they
+# part from the layout where the top drives the pins with a weaker or a stronger cell, or loads the
+# outputs otherwise (views-check also loads them with 12 fF). Each variant times the slow view and the layout in the same top, and the
+# comparison is written to $(VIEWS_DRIVERS_DIR)/VARIANT.txt.
+VIEWS_DRIVERS_DIR := $(VIEWS_TOP_DIR)/drivers
+VIEWS_VARIANTS := BUFx2_ASAP7_75t_L:4 BUFx12_ASAP7_75t_L:4 BUFx4_ASAP7_75t_L:40
+.PHONY: views-drivers
+
+views-drivers: $(HANDOFF_DIR)/acb_ss.lib $(VIEWS_TOP_DIR)/acb_views_top.spef $(HANDOFF_DIR)/acb.v flow/views_top.py \
+    flow/views_top.tcl flow/check_views.py $(VIEWS_TOP_SDC) $(MACRO_LIB)
+	@mkdir -p $(VIEWS_DRIVERS_DIR)
+	@for variant in $(VIEWS_VARIANTS); do \
+	  driver=$${variant%:*}; load=$${variant#*:}; name=$$driver-$${load}fF; folder=$(VIEWS_DRIVERS_DIR)/$$name; \
+	  mkdir -p $$folder; \
+	  $(PYTHON) flow/views_top.py --netlist $(HANDOFF_DIR)/acb.v --driver $$driver --output $$folder/top.v > /dev/null \
+	    || exit 1; \
+	  sed 's/^set_load 4 /set_load '$$load' /' $(VIEWS_TOP_SDC) > $$folder/top.sdc; \
+	  grep -q "^set_load $$load " $$folder/top.sdc || { echo "views-drivers: no load set in $$folder/top.sdc"; exit 1; }; \
+	  for block in view layout; do \
+	    $(TOP_ENV) TOP_NETLIST=$$folder/top.v TOP_SDC=$$folder/top.sdc LIB_FILES='$(call corner_libs,ss)' CORNER=ss \
+	      FIGURES_FILE=$$folder/$$block.tsv BLOCK=$$block VIEW_LIB=$(HANDOFF_DIR)/acb_ss.lib \
+	      $(TOP_STA) flow/views_top.tcl > $$folder/$$block.log 2>&1 || { tail -n 5 $$folder/$$block.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) flow/check_views.py --view $(HANDOFF_DIR)/acb_ss.lib --view-figures $$folder/view.tsv \
+	    --layout-figures $$folder/layout.tsv --sdc $$folder/top.sdc --show 4 > $(VIEWS_DRIVERS_DIR)/$$name.txt; \
+	  echo "views-drivers: $$name"; cat $(VIEWS_DRIVERS_DIR)/$$name.txt; \
+	done
+
+# The record's three paths term by term at the slow corner: the layout flat in the top, the
+# router's model and the view in the top, the layout from ideal ramps (the writer's terms) and the
+# layout under the functional constraints' driving cells (the old check's reference).
+VIEWS_TERMS_DIR := $(VIEWS_TOP_DIR)/terms
+.PHONY: views-terms
+
+views-terms: $(HANDOFF_WORK)/router_ss.lib $(HANDOFF_DIR)/acb_ss.lib $(VIEWS_TOP_DIR)/pins_ss.tsv $(TOP_INPUTS) \
+    $(VIEWS_TOP_DIR)/acb_views_top.spef flow/views_terms.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS_TERMS_DIR)
+	@for side in layout:- router:$(HANDOFF_WORK)/router_ss.lib view:$(HANDOFF_DIR)/acb_ss.lib ramp:- driving:-; do \
+	  name=$${side%%:*}; lib=$${side#*:}; mode=$$name; [ $$lib = - ] || mode=view; \
+	  $(TOP_ENV) LIB_FILES='$(call corner_libs,ss)' SIDE=$$mode VIEW_LIB=$$lib PINS_FILE=$(VIEWS_TOP_DIR)/pins_ss.tsv \
+	    FUNC_SDC=$(FUNC_SDC) REPORT_FILE=$(VIEWS_TERMS_DIR)/$$name.txt \
+	    $(TOP_STA) flow/views_terms.tcl > $(VIEWS_TERMS_DIR)/$$name.log 2>&1 \
+	    || { tail -n 5 $(VIEWS_TERMS_DIR)/$$name.log; exit 1; }; \
+	  echo "views-terms: $(VIEWS_TERMS_DIR)/$$name.txt"; \
+	done
 
 # The L at a small top
 #
