@@ -4,7 +4,7 @@
 # SIDE=view    a view (VIEW_LIB) in the small top: the driver on the pin capacitance, then the arcs
 # SIDE=ramp    the layout alone from ideal ramps at its pins, each with the slew that the driver
 #              gives it on the view's pin capacitance (PINS_FILE), times from the pin: the model
-#              writer's terms
+#              writer's terms; with NOMINAL=1 without derates
 # SIDE=driving the layout alone under the functional constraints, whose set_driving_cell puts the
 #              BUFx4_ASAP7_75t_L on every port as a model: how release 1.0's check timed it
 #
@@ -44,6 +44,11 @@ switch $side {
       }
     }
     close $source
+    # NOMINAL=1: without derates, to read the writer's nominal delays
+    if {[info exists ::env(NOMINAL)] && $::env(NOMINAL)} {
+      set_timing_derate -early 1.0
+      set_timing_derate -late 1.0
+    }
   }
   driving {
     # the port budgets count from the registers' mean clock arrival, so the parasitics come first
