@@ -252,17 +252,21 @@ views-drivers: $(HANDOFF_DIR)/acb_ss.lib $(VIEWS_TOP_DIR)/acb_views_top.spef $(H
 	done
 
 # The record's three paths term by term at the slow corner: the layout flat in the top, the
-# router's model and the view in the top, the layout from ideal ramps (the writer's terms) and the
-# layout under the functional constraints' driving cells (the old check's reference).
+# router's model and the view in the top, the layout from ideal ramps (the writer's terms), the same
+# without derates, and the layout under the functional constraints' driving cells (the old check's
+# reference).
 VIEWS_TERMS_DIR := $(VIEWS_TOP_DIR)/terms
 .PHONY: views-terms
 
 views-terms: $(HANDOFF_WORK)/router_ss.lib $(HANDOFF_DIR)/acb_ss.lib $(VIEWS_TOP_DIR)/pins_ss.tsv $(TOP_INPUTS) \
     $(VIEWS_TOP_DIR)/acb_views_top.spef flow/views_terms.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS_TERMS_DIR)
-	@for side in layout:- router:$(HANDOFF_WORK)/router_ss.lib view:$(HANDOFF_DIR)/acb_ss.lib ramp:- driving:-; do \
-	  name=$${side%%:*}; lib=$${side#*:}; mode=$$name; [ $$lib = - ] || mode=view; \
+	@for side in layout:- router:$(HANDOFF_WORK)/router_ss.lib view:$(HANDOFF_DIR)/acb_ss.lib ramp:- nominal:- \
+	    driving:-; do \
+	  name=$${side%%:*}; lib=$${side#*:}; mode=$$name; nominal=0; [ $$lib = - ] || mode=view; \
+	  [ $$name = nominal ] && { mode=ramp; nominal=1; }; \
 	  $(TOP_ENV) LIB_FILES='$(call corner_libs,ss)' SIDE=$$mode VIEW_LIB=$$lib PINS_FILE=$(VIEWS_TOP_DIR)/pins_ss.tsv \
+	    NOMINAL=$$nominal \
 	    FUNC_SDC=$(FUNC_SDC) REPORT_FILE=$(VIEWS_TERMS_DIR)/$$name.txt \
 	    $(TOP_STA) flow/views_terms.tcl > $(VIEWS_TERMS_DIR)/$$name.log 2>&1 \
 	    || { tail -n 5 $(VIEWS_TERMS_DIR)/$$name.log; exit 1; }; \
