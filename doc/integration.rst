@@ -72,9 +72,9 @@ every port (shift mode)                             scan clock   all       2,000
 The minimum of 0 means that an input may change as soon as the clock has
 reached the port registers, and that no output changes before then. The block
 was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input, the clocks
-included, and with 4 fF on every output, in both modes. The timing views leave
-that driving cell out, so the top times the ports with its own drivers and
-loads.
+included, and with 4 fF on every output, in both modes. The timing views are
+exact at that boundary and leave the driving cell's own delay to the top,
+which times the ports with its own drivers and loads (`Timing views`_).
 
 Resets and the drain
 ====================
@@ -283,10 +283,10 @@ LEF            ``acb.lef``,                 the abstract and its OVERLAP layer, 
 Keep-out       ``acb_keepout.tcl``          placement blockages over the L's legs
 Netlist        ``acb.v``                    the final database written as Verilog, scan chains
                                             stitched
-Liberty        ``acb_ss.lib``,              timing at SS, TT and FF, each written in a session of
-               ``acb_tt.lib``,              its own corner from the functional constraints without
-               ``acb_ff.lib``               their driving cell, so no arc (``clk`` and ``csr_clk``
-                                            included) carries its delay
+Liberty        ``acb_ss.lib``,              timing at SS, TT and FF, each corner's model written
+               ``acb_tt.lib``,              in a session of its own from the functional
+               ``acb_ff.lib``               constraints without their driving cell, then given
+                                            the boundary terms of `Timing views`_
 SPEF           ``acb_ss.spef``,             parasitics of the routed block, the same file at every
                ``acb_tt.spef``,             corner because the kit has one set of extraction rules
                ``acb_ff.spef``
@@ -295,11 +295,6 @@ SDC            ``acb.sdc``                  the functional constraints that the 
 Lane note      ``placement.rst``            *Placement of lanes and banks*
 =============  ===========================  =====================================================
 
-In the Liberty views the setup and hold constraints hold the block's on-chip
-variation derates, while the delays (clock to output and the clock tree) are
-nominal, and the top applies its own derate to them. The early clock-to-output
-delays are in the timing groups with an ``sdf_cond``.
-
 The text views, which are both LEF files, the keep-out script, the three
 Liberty views and the lane note, are also committed under ``handoff/``.
 Sign-off checks that each committed copy equals the one just built, with the
@@ -307,16 +302,86 @@ Liberty figures allowed to differ by 1%, and ``make handoff-copies`` refreshes
 the copies after a new layout. The lane note names its layout by the first 16
 digits of the DEF's SHA-256 checksum.
 
-``make views-check`` compares each Liberty view with the final layout's own
-timing at its corner, read on the same parasitics as sign-off reads them:
-setup and hold at the ``psum_*`` inputs, clock to output at the ``drain_*``
-outputs and the latency at ``clk`` and ``csr_clk``. Setup and hold agree
-within 2.6 ps on their medians, but the views give clock to output 8.3 to
-9.3 ps and clock latency 3.5 to 4.7 ps later than the layout (medians from FF
-to SS), so the check fails and the views are not yet exact there. Until they
-are, the top must keep 9 ps of hold margin on paths that start at ``drain_*``,
-or time the block flat from its netlist and SPEF. The later delays are on the
-safe side for setup.
-
 ``make release-record`` lists every view with its size and checksum, and
 ``make doc/placement.rst`` copies the lane note into the documents.
+
+Timing views
+============
+
+The figures in this section come from the release run of 1.0.1, so-5
+(*so-5: release run of 1.0.1 on layout p40-13*), on the same layout as so-4.
+
+What the views hold
+-------------------
+
+Setup and hold constraints hold the block's on-chip variation derates. Delays,
+clock to output and the clock tree paths, are nominal, and the top applies its
+own derate to them as to its cells: with 0.95 and 1.05, as the block's own
+constraints use. The early clock-to-output delays are in the timing groups
+with an ``sdf_cond``. They are nominal too: the early and late arcs of one
+pin part by up to 17 ps at SS because the kit's pins have a smallest and a
+largest capacitance, which the timer takes for early and late paths, and the
+block's clock tree carries many of them (the leaf net of
+``clkbuf_leaf_23_clk`` holds 18.9 fF early and 25.0 fF late at SS).
+
+Each input pin's capacitance holds its pin and the wire behind it, which the
+top's driver loads: 32.6 fF on ``psum_data[269]``, whose wire runs 85 um into
+the block, and 12.9 fF on ``clk``.
+
+The router's model writer times every arc from an ideal ramp at the pin and
+puts the pin's wire on the driver as a lumped capacitance. A real driver on
+that wire sees less than the whole of it, is faster, and leaves the wire
+slower and the slew at the first cell worse. So each view is the router's
+model plus boundary terms, written by ``flow/views_boundary.py``: at the
+boundary that the block's constraints name, a ``BUFx4_ASAP7_75t_L`` on every
+input and clock pin and 4 fF on every output, the gap between the model in a
+small top and the layout timed flat in that top is added to each arc, one
+offset to each table. *Release 1.0.1*, section "Cause", has the terms path by
+path. On layout p40-13 the offsets run from -19.1 to +16.5 ps at SS,
+the largest on the long ``psum_data`` wires, and 2.0 to 4.0 ps on clock to
+output, from ``clk``.
+
+How they were checked
+---------------------
+
+``make views-check``, which ``make signoff`` runs after sign-off, puts each
+view in the small top and compares it with the layout timed flat in the same
+top, by the same timer and constraints, at its own corner: the worst setup and
+hold slack from every input port, the latest and earliest arrival at every
+output port, and the earliest and latest clock arrival at the registers of
+``clk`` and ``csr_clk``. Each figure must agree within 3 ps, and each kind of
+figure within 1.5 ps on its median. At the specified boundary the views agree
+by construction (within 0.01 ps), so that pass holds the written files to the
+layout, each at its own corner. A second pass loads every output with 12 fF,
+which the terms never saw, and there the views agree within 0.9 ps at every
+corner. The check fails on a view with one clock-to-output arc 10% slow, and on
+one whose ``psum_data[269]`` lost the wire from its pin capacitance
+(``make views-check-fails``).
+
+Other drivers
+-------------
+
+With other drivers the boundary terms are no longer exact, and the long input
+wires part most. ``make views-drivers`` times the SS view and the layout with
+other cells on every input (*Release 1.0.1*, "Other drivers"):
+
+======================================  ========================  ==================
+Inputs driven by, outputs loaded with   Setup and hold, largest   Clock to output,
+                                                                  latency
+======================================  ========================  ==================
+``BUFx2_ASAP7_75t_L``, 4 fF             -9.9 ps setup, +8.9 ps    within 0.7 ps
+                                        hold (``psum_data``)
+``BUFx12_ASAP7_75t_L``, 4 fF            +11.0 ps setup, -10.0 ps  within 0.1 ps
+                                        hold (``psum_data``)
+``BUFx4_ASAP7_75t_L``, 40 fF            within 2.9 ps             within 2.3 ps
+======================================  ========================  ==================
+
+A positive setup gap or a positive hold gap is a view that is optimistic. With
+a driver weaker than ``BUFx4_ASAP7_75t_L`` the views are optimistic on hold at
+the ``psum_data`` pins with long wires by up to 8.9 ps; with a stronger one,
+on setup by up to 11.0 ps. The top should drive ``psum_*`` with
+``BUFx4_ASAP7_75t_L`` or an equal cell at the pin, as the block's constraints
+assume, or keep 9 ps of hold margin (weaker driver) or 11 ps of setup margin
+(stronger driver) at those pins. Clock to output and the latency hold within
+1 ps with either driver.
+

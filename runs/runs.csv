@@ -17,3 +17,4 @@ p40-12,2026-12-25,cdc6bab-dirty,40,final,6.2,0.0,6.7,0,0,35990.4,71343,reorder k
 so-3,2026-12-25,71e501b,40,signoff,14.2,0.0,4.2,0,0,35990.4,74192,release run of p40-10 from an empty build; record written by --only (slack power placement routing size bench); failed electrical (scan_in[1] meets a flop with no buffer); stopped after 28 minutes
 p40-13,2026-12-25,e1f0baa,40,final,9.4,0.0,5.4,0,0,35990.4,74193,p40-10 with a buffer beside each input that the repairs left bare (scan_in[1]); SS hold in the corner session 15.9 ps
 so-4,2026-12-25,e1f0baa,40,signoff,14.2,0.0,5.5,0,0,35990.4,74193,release run of p40-13 from an empty build; SIGNOFF PASS with --release (31 passed); port skew 18.8 ps; drop 1.57%/1.39%; 108.1 mW; own checks pass but views-check (listed)
+so-5,2026-12-26,d378b39,40,signoff,14.2,0.0,5.5,0,0,35990.4,74193,release run of 1.0.1 on p40-13 from an empty build; SIGNOFF PASS with --release (30 passed; lock not applicable in its clone and passed on its own); figures equal so-4; views-check passes at SS/TT/FF with the boundary terms
