@@ -5,10 +5,10 @@ so-5: release run of 1.0.1 on layout p40-13
 linked to an empty folder, in 87 minutes. It synthesised the RTL and ran the flow to GDS: the final
 DEF, the GDS and the netlist equal so-4's bit for bit. It wrote the hand-off views, with the timing
 views now the router's models plus their boundary terms, ran ``signoff`` with the release bars and
-then the project's own checks, all of which passed::
+then the project's own checks, all of which passed (sign-off's summary, the lock line shortened)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     PASS  rebuilt      7 of 7 items passed, 38 s
     PASS  slack        36 of 36 items passed, 440 s
     PASS  ir           2 of 2 items passed, 1586 s
