@@ -8,3 +8,14 @@ source [file join [file dirname [info script]] acb_func.sdc]
 # The flow leaves scan_en free, so repair also times the shift paths through the SI pins and lockup
 # latches and mends their hold. Sign-off holds scan_en at 0 or 1 in each of its modes.
 unset_case_analysis [get_ports scan_en]
+
+# Input hold margin of the flow's own
+#
+# Sign-off times each corner in a session of its own, from the register nearest that corner's mean
+# arrival and with its own extraction, and the inputs' driving cell model sees the pin's wire in
+# its own way. The flow's repairs see both corners at once from one reference register. Input hold
+# ends can read some ps better here than at sign-off, so the flow takes the inputs earlier by this
+# margin; the release record derives it.
+set input_hold_margin 4
+set_input_delay {*}$core -min -$input_hold_margin [get_ports {psum_* drain_ready layer_start rst_n scan_in*}]
+set_input_delay {*}$csr -min -$input_hold_margin [concat [get_ports csr_rst_n] $axil_inputs]

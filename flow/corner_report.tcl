@@ -29,6 +29,30 @@ puts $summary "corner $corner"
 puts $summary [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
+# Worst slew at the cells that an input pin drives, and behind them on the port buffers' outputs
+foreach {label level} {input_pin_slew 0 input_buffer_slew 1} {
+  set worst 0.0
+  set where none
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk csr_clk}} {
+      continue
+    }
+    set nets [get_nets -of_objects $port]
+    if {$level} {
+      set nets [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
+        [get_pins -of_objects $nets -filter "direction == input"]] -filter "direction == output"]]
+    }
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set where "[get_full_name $port] at [get_full_name $pin]"
+      }
+    }
+  }
+  puts $summary [format "%s_ps %.1f %s" $label $worst $where]
+}
+
 source [file join $flow_dir port_skew.tcl]
 foreach clock {clk csr_clk} {
   port_register_skew $clock 25.0 $summary

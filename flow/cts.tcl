@@ -101,6 +101,22 @@ foreach inst [$block getInsts] {
   incr bank_buffers
 }
 
+# Clock root at the pin
+#
+# The tree builder puts its root buffer near the middle of the tree, which leaves the driver outside
+# a long wire before the first cell. A buffer at the clk pin takes that wire; csr_clk gets its first
+# delay buffer at its pin below.
+set clk_port [$block findBTerm clk]
+set clk_port_box [$clk_port getBBox]
+insert_buffer -net [[$clk_port getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_pin_buffer \
+  -net_name clk_pin_net -location [list [expr {[ord::dbu_to_microns [$clk_port_box xMax]] + 1.0}] \
+  [ord::dbu_to_microns [$clk_port_box yCenter]]]
+foreach net [$block getNets] {
+  if {[string match clk_pin_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -208,7 +224,7 @@ set delay_buffers 0
 while {$delay_buffers < 16} {
   set gap [expr {[mean_arrival $core_pins] - [mean_arrival $csr_pins]}]
   puts [format "csr_clk tree %.1f ps ahead of the core registers it meets" $gap]
-  if {$gap < 8.0} {
+  if {$gap < 8.0 && $delay_buffers > 0} {
     break
   }
   set port_box [[$block findBTerm csr_clk] getBBox]
@@ -228,12 +244,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $results/3_cts_latency.rpt
 run_hook cts_balance
+
+# Scan chains against the tree
+source $flow_dir/scan_reorder.tcl
+lassign [reorder_scan_chains $results/scan_chains_placed.txt $results/scan_chains.txt fast 4] before after
+puts "scan reorder: $before links captured later than they launched at the fast corner, $after now"
+estimate_parasitics -placement
 repair_timing -setup
 # Hold is repaired 6 ps past zero at both corners. Sign-off's own extraction reads the closest
 # ends a little worse than the router's, and hold inside the block reads a few ps worse again
 # when the top times the 16 copies flat. The repair keeps 5 ps of setup, so that no hold buffer
 # lands on the shared end of a long path.
-repair_timing -hold -hold_margin 6 -setup_margin 5
+repair_hold -hold_margin 6 -setup_margin 5
 detailed_placement
 check_placement -verbose
 save_stage 3_cts

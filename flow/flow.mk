@@ -20,11 +20,14 @@ kit_libs = $(foreach vt,LVT RVT SLVT, \
 PNR_LIB_FILES = $(call kit_libs,SS) $(MACRO_LIB)
 PNR_FAST_LIB_FILES = $(call kit_libs,FF) $(MACRO_LIB)
 
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) \
+# Delay cells that the hold repair may take, none by default
+HOLD_DELAY_CELLS ?=
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
   FAST_LIB_FILES='$(PNR_FAST_LIB_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS)
 
-FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES)
+FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES) $(HOLD_DELAY_CELLS)
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl flow/slices.tcl
@@ -55,7 +58,7 @@ $(PNR_DIR)/2_3_place.odb: $(PNR_DIR)/place.sha $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_3_place.odb
 
 $(PNR_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/place.sha flow/setup.tcl flow/cts.tcl flow/port_skew.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/place.sha flow/setup.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_skew.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 	@echo cts: $(PNR_DIR)/3_cts.log
@@ -114,6 +117,20 @@ route-gate: final
 	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/6_final_gate.log flow/route_gate.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/6_final_gate.log; exit 1; }
 	$(PYTHON) flow/route_gate.py $(PNR_DIR)/6_final_timing.txt $(PNR_DIR)/6_final_gate.txt
+
+# Hold at the ends next to the ports, the flow's session against the figures of a sign-off timing
+# run on the same layout (SIGNOFF_TIMING names its folder for the functional mode)
+SIGNOFF_TIMING ?= $(BUILD)/signoff/acb.slack/timing/func
+
+.PHONY: slack port-hold-gap
+slack: final
+	$(SIGNOFF) run signoff/acb.toml --only slack --out $(BUILD)/signoff/acb.slack -j $(THREADS)
+
+port-hold-gap: final
+	@$(FLOW_ENV) HOLD_ENDS=$(PNR_DIR)/6_final_hold_ends.tsv $(PNR_STAGE) -log $(PNR_DIR)/6_final_hold_ends.log \
+	  flow/port_hold_gap.tcl > /dev/null
+	$(PYTHON) flow/port_hold_gap.py --flow $(PNR_DIR)/6_final_hold_ends.tsv --signoff $(SIGNOFF_TIMING) \
+	  | tee $(PNR_DIR)/6_final_hold_gap.txt
 
 # functional timing at the slow corner by kind of path, and the placed cell count
 place-timing: $(PNR_DIR)/2_3_place_timing.txt

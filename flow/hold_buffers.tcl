@@ -13,8 +13,9 @@ proc hold_buffer_chain_driver {inst} {
       set bterms [$net getBTerms]
       return [expr {[llength $bterms] ? "port:[[lindex $bterms 0] getName]" : "none"}]
     }
+    # through the hold chain and the buffers ahead of it, port buffers among them
     set inst [$driver getInst]
-    if {![string match hold* [$inst getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return "cell:[[$inst getMaster] getName]"
     }
   }

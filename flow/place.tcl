@@ -15,15 +15,22 @@ source $flow_dir/scan_stitch.tcl
 
 # Port buffers
 #
-# Every input that switches must reach logic through a buffer. Inputs whose loads are all
-# registers, buffers or inverters pass as they are. The control inputs that fan out into gates
-# get a buffer just inside the core, kept out of the repairs' reach.
+# Every input but the clocks drives one cell, its own buffer, placed at its pin, so that the driver
+# outside sees one pin and a short wire. The control inputs that fan out into gates get a BUFx12f
+# kept out of the repairs' reach, as the reset gates behind it must stay where synthesis put them.
+# Data inputs get a BUFx2 that the repairs may size and repeat behind; the wire from the pin to it
+# is kept from them, so the buffer stays the pin's only load.
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 1.0]
 set port_buffers 0
+set data_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk csr_clk} || $net eq "NULL"} {
+    continue
+  }
+  # inputs that nothing reads stay bare
+  if {![llength [$net getITerms]]} {
     continue
   }
   set gates 0
@@ -32,21 +39,26 @@ foreach bterm [$block getBTerms] {
       incr gates
     }
   }
-  if {$gates == 0} {
-    continue
-  }
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set name port_buffer_$port_buffers
-  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name port_net_$port_buffers \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if {$gates} {
+    set name port_buffer_$port_buffers
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name port_net_$port_buffers \
+      -location $location
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    incr port_buffers
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name data_port_buffer_$data_buffers \
+      -net_name data_port_net_$data_buffers -location $location
+    incr data_buffers
   }
-  incr port_buffers
+  $net setDoNotTouch 1
 }
-puts "port buffers: $port_buffers"
+puts "port buffers: $port_buffers on control inputs, $data_buffers on data inputs"
 detailed_placement
 save_stage 2_2_scan
 

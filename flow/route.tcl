@@ -13,7 +13,7 @@ global_route -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6 -setup_margin 5
+repair_hold -hold_margin 6 -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_congestion_repair.rpt
 check_placement -verbose

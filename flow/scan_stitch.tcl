@@ -105,7 +105,8 @@ if {[llength $order] != [llength $flops]} {
 
 # Chains
 set total [llength $order]
-set record [open $results/scan_chains.txt w]
+# The order by place; the clock tree stage orders the chains again and writes scan_chains.txt.
+set record [open $results/scan_chains_placed.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]

@@ -50,6 +50,19 @@ proc layout_settings {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Hold repair, which may also take the delay cells that HOLD_DELAY_CELLS names, though the dont-use
+# list bars them everywhere else
+proc repair_hold {args} {
+  set cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : ""}]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold {*}$args
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
