@@ -184,17 +184,46 @@ $(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/layout_%.tsv: $(TOP_INPUTS) $(VIEWS_TOP_DIR)/
 	@echo "views-check: $* timing of the layout in the top with $(VIEWS_LOAD) fF, $(@D)/layout_$*.log"
 	@$(call top_session,$*,flow/views_top.tcl,$@,$(@D)/layout_$*.log,BLOCK=layout TOP_SDC=$(VIEWS_LOAD_SDC))
 
+# Passes with a BUFx2 and a BUFx12 on every input and clock pin in place of the BUFx4, which the
+# boundary terms never saw either: the view must follow the layout within the same bounds.
+VIEWS_CHECK_DRIVERS := BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+$(VIEWS_TOP_DIR)/driver_%/acb_views_top.v: $(HANDOFF_DIR)/acb.v flow/views_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/views_top.py --netlist $< --driver $* --output $@ > /dev/null
+
+define views_driver_pass
+$(VIEWS_TOP_DIR)/driver_$(1)/view_%.tsv: $(HANDOFF_DIR)/acb_%.lib $(VIEWS_TOP_DIR)/driver_$(1)/acb_views_top.v $(TOP_INPUTS)
+	@echo "views-check: $$* timing of the view in the top with $(1), $$(@D)/view_$$*.log"
+	@$$(call top_session,$$*,flow/views_top.tcl,$$@,$$(@D)/view_$$*.log,\
+	  BLOCK=view VIEW_LIB=$$< TOP_NETLIST=$$(@D)/acb_views_top.v)
+
+$(VIEWS_TOP_DIR)/driver_$(1)/layout_%.tsv: $(VIEWS_TOP_DIR)/driver_$(1)/acb_views_top.v $(TOP_INPUTS) \
+    $(VIEWS_TOP_DIR)/acb_views_top.spef
+	@echo "views-check: $$* timing of the layout in the top with $(1), $$(@D)/layout_$$*.log"
+	@$$(call top_session,$$*,flow/views_top.tcl,$$@,$$(@D)/layout_$$*.log,\
+	  BLOCK=layout TOP_NETLIST=$$(@D)/acb_views_top.v)
+endef
+$(foreach driver,$(VIEWS_CHECK_DRIVERS),$(eval $(call views_driver_pass,$(driver))))
+
 # check of one view: $(1) view, $(2) its figures, $(3) the layout's figures, $(4) constraints
 check_view = $(PYTHON) flow/check_views.py --view $(1) --view-figures $(2) --layout-figures $(3) --sdc $(4)
 
 views-check: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(VIEWS_TOP_DIR)/,view_$(corner).tsv layout_$(corner).tsv \
-    load$(VIEWS_LOAD)/view_$(corner).tsv load$(VIEWS_LOAD)/layout_$(corner).tsv)) flow/check_views.py flow/views_common.py
+    load$(VIEWS_LOAD)/view_$(corner).tsv load$(VIEWS_LOAD)/layout_$(corner).tsv \
+    $(foreach driver,$(VIEWS_CHECK_DRIVERS),driver_$(driver)/view_$(corner).tsv driver_$(driver)/layout_$(corner).tsv))) \
+    flow/check_views.py flow/views_common.py
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/view_$$corner.tsv,\
 	    $(VIEWS_TOP_DIR)/layout_$$corner.tsv,$(VIEWS_TOP_SDC)) || status=1; \
 	  echo "views-check: outputs loaded with $(VIEWS_LOAD) fF"; \
 	  $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/view_$$corner.tsv,\
 	    $(VIEWS_TOP_DIR)/load$(VIEWS_LOAD)/layout_$$corner.tsv,$(VIEWS_LOAD_SDC)) || status=1; \
+	  for driver in $(VIEWS_CHECK_DRIVERS); do \
+	    echo "views-check: inputs and clocks driven by $$driver"; \
+	    $(call check_view,$(HANDOFF_DIR)/acb_$$corner.lib,$(VIEWS_TOP_DIR)/driver_$$driver/view_$$corner.tsv,\
+	      $(VIEWS_TOP_DIR)/driver_$$driver/layout_$$corner.tsv,$(VIEWS_TOP_SDC)) || status=1; \
+	  done; \
 	done; exit $$status
 
 # The check must fail on a fast view with one clock-to-output arc 10% slow, and on one whose pin
