@@ -504,6 +504,59 @@ controls (``drain_valid``, ``drain_row``, ``drain_group`` and ``drain_ready``)
 sit at the notch's inner corner. The south pins span about 79 um centred under
 that corner, next to the control units.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later logic fix can be made in the
+metal layers alone. There are 40 groups of 18 cells, 720 in all, about 1% of
+the placed cells. The groups stand on a grid of five columns by five rows in
+the west leg and five by three in the south leg. They are added after the
+scan stitch, each 5 um inside the edges of the L, which all carry pins,
+and 2.16 um clear of the banks. A group that would reach into a bank moves
+east or west out of it. Detailed placement then takes its cells to free sites
+nearby, so a group ends up spread over about 7 x 5 um.
+
+Every group holds the same cells, all RVT at drive x1.
+
+===========  =====  ===================================================
+Cell         Count  Use
+===========  =====  ===================================================
+``INVx1``    3      inverter, or the inverted select of a mux
+``NAND2x1``  3      NAND2
+``NOR2x1``   3      NOR2
+``AOI21x1``  2      AOI21
+``AOI22x1``  2      AOI22
+``AO22x1``   2      2-input mux, as the kit has no mux cell
+``SDFHx1``   2      flop
+``TIELOx1``  1      ties the group's inputs low
+===========  =====  ===================================================
+
+Every input of a group is tied to its TIELO cell through the net
+``spare_gNN_tie``, and every output is open. An instance is named by its
+group, its kind and an index from 0 (``spare_g07_nand2_1``). The spare flops
+have D, SI and SE tied low and their clock pin on ``clk``, so the clock tree
+gives them a leaf like any other register and no register is left unclocked. They sit on
+no scan chain, so a fix can take one without stitching the chains again.
+The gates, the tie cells and the tie nets are dont_touch, so repairs leave
+them alone. The flops are not, because the clock tree builder stops at a
+dont_touch sink. *Placement of lanes and banks*, section Spare cells, gives
+the place and contents of every group in the current layout.
+
+A fix takes each new gate from the group nearest to the loads that the gate
+will drive that still has a free cell of the needed function. The inputs it
+uses are cut from the tie net and wired to the new signals, and the inputs it
+leaves unused stay tied. The database refuses to connect or disconnect pins
+of a dont_touch cell or net, so the fix lifts that flag on the cells and tie
+net it touches first. A mux Y = S ? D1 : D0 takes an AO22 and an inverter of
+one group: A1 = S, A2 = D1, B1 = the inverter's output from S, B2 = D0. A
+spare flop keeps its clock, and SI and SE stay tied.
+
+A metal-only fix rewires cells that are already placed, so it keeps every
+base layer. Its sign-off compares the layout with the one before the fix in a
+frozen table that keeps ``base_layers`` and whatever else the fix must keep
+(``keep = ["base_layers", ...]``), with ``except = ["spare*"]`` for the spare
+cells that it rewires.
+
 Power grid and layers
 =====================
 

@@ -216,7 +216,9 @@ def check_chains(check, name, design, cells, count):
                     found += successors(nxt, seen)
         return found
 
-    flops = {n for n, c in design.components.items() if c["master"].startswith("SDFH")}
+    # Spare flops are left off the chains, so that a metal fix can take one without restitching.
+    flops = {n for n, c in design.components.items()
+             if c["master"].startswith("SDFH") and not n.startswith("spare")}
     lengths = []
     visited = set()
     broken = []

@@ -31,7 +31,7 @@ FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES)
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl flow/slices.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 .PHONY: floorplan place cts route final final-corners route-gate place-timing placed-picture layout-picture floorplan-check slices-check
 

@@ -13,6 +13,10 @@ save_stage 2_1_global
 
 source $flow_dir/scan_stitch.tcl
 
+# Spare cells, after the stitch so that they stay off the chains
+source $flow_dir/spares.tcl
+add_spare_cells {5 5} {5 3}
+
 # Port buffers
 #
 # Every input but the clocks drives one cell, its own buffer, placed at its pin, so that the driver
