@@ -20,8 +20,8 @@ kit_libs = $(foreach vt,LVT RVT SLVT, \
 PNR_LIB_FILES = $(call kit_libs,SS) $(MACRO_LIB)
 PNR_FAST_LIB_FILES = $(call kit_libs,FF) $(MACRO_LIB)
 
-# Delay cells that the hold repair may take, none by default
-HOLD_DELAY_CELLS ?=
+# The kit's RVT delay cells, which the hold repair alone may take (runs/p40-16.rst)
+HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \

@@ -8,6 +8,23 @@ layout_settings
 set_global_routing_layer_adjustment M2-M7 0.25
 run_hook route
 
+# Detailed routing, called again from its own wires while violations are left and the count falls
+proc route_detailed {} {
+  set left -1
+  for {set call 0} {$call < 4} {incr call} {
+    detailed_route -output_drc $::results/5_route_drc.rpt -verbose 0
+    set report [open $::results/5_route_drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    puts "detailed route: call $call leaves $count violations"
+    if {$count == 0 || ($left >= 0 && $count >= $left)} {
+      return $count
+    }
+    set left $count
+  }
+  return $left
+}
+
 # Global routes, then repair on their parasitics
 global_route -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
@@ -27,7 +44,7 @@ foreach clock {clk csr_clk} {
 }
 close $summary
 
-detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+route_detailed
 
 # Port registers against their mean, on extracted wires
 #
@@ -50,7 +67,7 @@ proc port_register_pass {} {
   }
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route -output_drc $::results/5_route_drc.rpt -verbose 0
+  route_detailed
   return 1
 }
 
@@ -59,15 +76,25 @@ run_hook routed
 
 port_register_pass
 
-# Short paths that the repair left under the hold margin, padded at their launch side
+# Long paths through hold buffers, then short paths that the repair left under the hold margin,
+# padded at their launch side
 source $flow_dir/hold_launch.tcl
 extract_for_timing
 global_route -start_incremental
-if {[hold_launch_buffers 6.0 40.0]} {
-  detailed_placement
-}
+set hold_removed [setup_path_hold_buffers 0.0]
 global_route -end_incremental
-detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+if {$hold_removed} {
+  route_detailed
+  extract_for_timing
+}
+global_route -start_incremental
+hold_launch_buffers 6.0 40.0
+# The port pass moves clock pins after the routed repair, and a scan link whose SI is the first pin
+# after its launching flop has no launch side to pad: the ends left under the margin are padded.
+repair_hold -hold_margin 6 -setup_margin 5
+detailed_placement
+global_route -end_incremental
+route_detailed
 
 # Inputs straight into registers
 #
@@ -104,7 +131,7 @@ if {$input_buffers} {
   detailed_placement
 }
 global_route -end_incremental
-detailed_route -output_drc $results/5_route_drc.rpt -verbose 0
+route_detailed
 
 save_stage 5_route
 

@@ -51,13 +51,15 @@ proc layout_settings {} {
 }
 
 # Hold repair, which may also take the delay cells that HOLD_DELAY_CELLS names, though the dont-use
-# list bars them everywhere else
+# list bars them everywhere else. It mends the ends under the margin and pads no others: the margin
+# is set from what sign-off reads, and the router's own padding of ends that meet it narrowly cost
+# hundreds of buffers a call.
 proc repair_hold {args} {
   set cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : ""}]
   if {$cells ne ""} {
     unset_dont_use $cells
   }
-  repair_timing -hold {*}$args
+  repair_timing -hold -hold_missed_only {*}$args
   if {$cells ne ""} {
     set_dont_use $cells
   }
