@@ -19,5 +19,6 @@ proc hook_route {} {
 # Setup, hold and limits repaired again on extracted wires, at both corners, with 5 ps of setup and
 # 6 ps of hold in hand, and the changes routed.
 proc hook_routed {} {
-  repair_routed_timing -hold_margin 6 -setup_margin 5 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  repair_routed_timing -hold_margin 6 -setup_margin 5 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
