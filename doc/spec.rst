@@ -504,6 +504,19 @@ controls (``drain_valid``, ``drain_row``, ``drain_group`` and ``drain_ready``)
 sit at the notch's inner corner. The south pins span about 79 um centred under
 that corner, next to the control units.
 
+Every input but the two clocks drives one cell, a buffer of its own at its
+pin, so that the driver in the NPU top sees one pin and a short wire whatever
+lies behind it. The control inputs that fan out into gates (``psum_valid``,
+``psum_first``, ``psum_last``, ``layer_start``, ``rst_n``, ``drain_ready``,
+``scan_en`` and the AXI valid and ready inputs) keep a fixed ``BUFx12f``, which the repairs leave alone
+so that the reset gates behind it stay where synthesis put them. The other
+inputs, ``psum_data`` and ``psum_group``, ``csr_rst_n``, the AXI address,
+data and strobes and ``scan_in``, get a ``BUFx2`` that the
+repairs size and repeat behind, and the wire from the pin to it is kept from
+them. Inputs that no register reads stay bare. ``clk`` enters through a
+``BUFx12f`` at its pin, ahead of the tree's root, and ``csr_clk`` through the
+first of its delay buffers, also at its pin.
+
 Spare cells
 -----------
 
@@ -615,7 +628,15 @@ Every flop is a scan flop (``SDFHx1``). Its QN output inverts the chain at
 each stage, so a chain's output is its input inverted once per flop. Twelve
 chains, each within 10% of the mean, are stitched by location after the first
 global placement. The 20,815 flops at 40 lanes give chains of 1,734 or 1,735
-flops, against a limit of 1,561 to 1,908. A chain that passes from the ``clk`` tree to
+flops, against a limit of 1,561 to 1,908. Once the clock tree stands, each run
+of one clock inside a chain is ordered again, leaf net by leaf net: the flops
+of one leaf follow each other, the one that sees the clock latest first, and
+the leaves follow their order along the run in windows of four, the latest
+first. A link from QN to the next SI has no gate, so a link whose capturing
+flop sees the clock after its launching flop needs a hold buffer; inside a
+leaf no link does, and a link shares the whole tree down to the leaf. Chain
+membership and length, the lockup latches and the first and last flop of
+every run stay as the stitch left them. A chain that passes from the ``clk`` tree to
 the ``csr_clk`` tree, or back, does so through the kit's lockup latch, because
 the two trees differ in latency in the shift mode too. The RTL carries the
 scan ports with ``scan_in`` unread and ``scan_out`` tied low, and the stitch
