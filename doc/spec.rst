@@ -511,7 +511,8 @@ lies behind it. The control inputs that fan out into gates (``psum_valid``,
 ``scan_en`` and the AXI valid and ready inputs) keep a fixed ``BUFx12f``, which the repairs leave alone
 so that the reset gates behind it stay where synthesis put them. The other
 inputs, ``psum_data`` and ``psum_group``, ``csr_rst_n``, the AXI address,
-data and strobes and ``scan_in``, get a ``BUFx2`` that the
+data and strobes and ``scan_in``, get a ``BUFx2``, or a ``BUFx4`` where the
+farthest load lies over 60 um from the pin, that the
 repairs size and repeat behind, and the wire from the pin to it is kept from
 them. Inputs that no register reads stay bare. ``clk`` enters through a
 ``BUFx12f`` at its pin, ahead of the tree's root, and ``csr_clk`` through the

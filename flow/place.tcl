@@ -22,8 +22,8 @@ add_spare_cells {5 5} {5 3}
 # Every input but the clocks drives one cell, its own buffer, placed at its pin, so that the driver
 # outside sees one pin and a short wire. The control inputs that fan out into gates get a BUFx12f
 # kept out of the repairs' reach, as the reset gates behind it must stay where synthesis put them.
-# Data inputs get a BUFx2 that the repairs may size and repeat behind; the wire from the pin to it
-# is kept from them, so the buffer stays the pin's only load.
+# Data inputs get a BUFx2, or a BUFx4 ahead of a long wire, that the repairs may size and repeat
+# behind; the wire from the pin to it is kept from them, so the buffer stays the pin's only load.
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 1.0]
 set port_buffers 0
@@ -56,7 +56,14 @@ foreach bterm [$block getBTerms] {
     }
     incr port_buffers
   } else {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name data_port_buffer_$data_buffers \
+    # a BUFx4 where the farthest load lies over 60 um from the pin, from the first placement
+    set reach 0
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getBBox]
+      set reach [expr {max($reach, abs([$load xCenter] - $x) + abs([$load yCenter] - $y))}]
+    }
+    set cell [expr {[ord::dbu_to_microns $reach] > 60.0 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name data_port_buffer_$data_buffers \
       -net_name data_port_net_$data_buffers -location $location
     incr data_buffers
   }
@@ -67,8 +74,10 @@ detailed_placement
 save_stage 2_2_scan
 
 # Repair
+# Slews are held 10% under the kit's limits, since sign-off's extraction reads the long wires
+# behind the west port buffers a few ps slower than the router does.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,7 @@ proc port_register_pass {} {
 }
 
 for {set pass 0} {$pass < 2 && [port_register_pass]} {incr pass} {}
+
 run_hook routed
 
 port_register_pass
