@@ -19,3 +19,11 @@ unset_case_analysis [get_ports scan_en]
 set input_hold_margin 4
 set_input_delay {*}$core -min -$input_hold_margin [get_ports {psum_* drain_ready layer_start rst_n scan_in*}]
 set_input_delay {*}$csr -min -$input_hold_margin [concat [get_ports csr_rst_n] $axil_inputs]
+
+# Slew held 20 ps under the kit's 320 ps in the flow
+#
+# Sign-off's extraction reads the slew of a long net a few percent above the router's reading:
+# 321.7 ps on a port buffer's wire and 331.8 ps on a flop's 60 um output net, where the routed
+# repair had left them under 320 ps. With this limit the routed repair mends such nets on its
+# own extraction.
+set_max_transition 300 [current_design]

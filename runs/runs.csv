@@ -18,3 +18,11 @@ so-3,2026-12-25,71e501b,40,signoff,14.2,0.0,4.2,0,0,35990.4,74192,release run of
 p40-13,2026-12-25,e1f0baa,40,final,9.4,0.0,5.4,0,0,35990.4,74193,p40-10 with a buffer beside each input that the repairs left bare (scan_in[1]); SS hold in the corner session 15.9 ps
 so-4,2026-12-25,e1f0baa,40,signoff,14.2,0.0,5.5,0,0,35990.4,74193,release run of p40-13 from an empty build; SIGNOFF PASS with --release (31 passed); port skew 18.8 ps; drop 1.57%/1.39%; 108.1 mW; own checks pass but views-check (listed)
 so-5,2026-12-26,d378b39,40,signoff,14.2,0.0,5.5,0,0,35990.4,74193,release run of 1.0.1 on p40-13 from an empty build; SIGNOFF PASS with --release (30 passed; lock not applicable in its clone and passed on its own); figures equal so-4; views-check passes at SS/TT/FF with the boundary terms
+p40-14,2026-12-26,73bd557-dirty,40,final,6.1,0.0,8.1,0,0,35990.4,71927,scan chains reordered leaf by leaf after the tree; a buffer at every input pin and at the clk pin; inputs 4 ps early for hold; 6064 hold buffers (9934); sign-off slack: SS setup 12.3 ps and FF hold 7.5 ps
+p40-15,2026-12-26,34ea570,40,final,-44.9,-44.9,6.4,0,0,35990.4,73008,p40-14 with 720 spare cells; a sum bit 45 ps short behind two hold buffers from the global-route repair; failed
+p40-16,2026-12-26,34ea570,40,final,15.4,0.0,6.5,0,0,35990.4,71117,p40-15 with the RVT delay cells HB1xp67 to HB4xp67 for hold repair; 4745 hold cells; sign-off slack routing and drc pass (setup 8.0 ps and hold 4.8 ps); adopted
+p40-17,2026-12-26,34ea570-dirty,40,final,5.5,0.0,-8.3,0,0,35990.4,73783,slew cap of 250 ps and the setup-path guard; 6341 hold cells; lane 10 scan links -8.3 ps after the last port pass; failed
+p40-18,2026-12-26,34ea570-dirty,40,final,15.4,0.0,3.6,0,0,35990.4,71802,hold repaired once more after the launch-side pass; 685 cells of the router's padding with no miss; 5430 hold cells; sign-off slack: setup 8.8 ps and hold 4.8 ps
+p40-19,2026-12-26,34ea570-dirty,40,final,7.8,0.0,6.0,0,0,35990.4,68318,hold repair mends misses only; detailed route called again while violations fall; 1783 hold cells; sign-off setup 11.6 ps and hold 4.1 ps; electrical failed (321.7 ps slew behind a port buffer)
+p40-20,2026-12-26,f5502ca-dirty,40,final,-82.8,-82.8,6.1,0,0,35990.4,68943,slew margin of 10% at placement and after routing; the routed slew repair put a buffer on an input path 83 ps short; failed
+p40-21,2026-12-26,f5502ca-dirty,40,route,,,,0,207,35990.4,,slew repair ahead of the routed repair; 207 router violations over bank 5 after three calls; stopped
