@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Copy a Liberty view with one input pin's wire taken out of its capacitance, as a bad input for
-check_views.py: the pin keeps only the given capacitance of the cell behind it."""
+"""Copy a Liberty view with one input pin's capacitance set to another value, as a bad input for
+check_views.py: a view whose pin still carries a long wire that the layout's port buffer hides from
+the top, or one that lost the wire that its pin drives."""
 
 import argparse
 import re
@@ -10,7 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", required=True)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--capacitance", type=float, required=True, help="fF left on the pin")
+    parser.add_argument("--capacitance", type=float, required=True, help="fF on the pin")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -19,9 +20,9 @@ def main():
     try:
         start = lines.index(f'    pin("{args.pin}") {{')
     except ValueError:
-        raise SystemExit(f"drop-pin-wire: no pin {args.pin}")
+        raise SystemExit(f"set-pin-capacitance: no pin {args.pin}")
     changed = 0
-    removed = None
+    before = None
     value = f"{args.capacitance:.6f}"
     for number in range(start + 1, len(lines)):
         line = lines[number]
@@ -30,7 +31,7 @@ def main():
         match = re.match(r"(\s*)(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([-0-9.eE]+)\s*;", line)
         if match:
             if match.group(2) == "capacitance":
-                removed = float(match.group(3)) - args.capacitance
+                before = float(match.group(3))
             lines[number] = f"{match.group(1)}{match.group(2)} : {value};"
             changed += 1
             continue
@@ -38,13 +39,13 @@ def main():
         if match:
             lines[number] = f"{match.group(1)}{match.group(2)} ({value}, {value});"
             changed += 1
-    if changed != 5 or removed is None:
-        raise SystemExit(f"drop-pin-wire: {args.pin} has {changed} of the 5 capacitance lines")
-    if removed <= 0:
-        raise SystemExit(f"drop-pin-wire: {args.pin} holds no more than {args.capacitance} fF")
+    if changed != 5 or before is None:
+        raise SystemExit(f"set-pin-capacitance: {args.pin} has {changed} of the 5 capacitance lines")
+    if abs(before - args.capacitance) < 1.0:
+        raise SystemExit(f"set-pin-capacitance: {args.pin} holds {before:.2f} fF already")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"drop-pin-wire: {args.output}: {removed:.2f} fF of wire taken out of {args.pin}")
+    print(f"set-pin-capacitance: {args.output}: {args.pin} from {before:.2f} to {args.capacitance:.2f} fF")
 
 
 if __name__ == "__main__":
