@@ -227,18 +227,18 @@ views-check: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(VIEWS_TOP_DIR)/,v
 	done; exit $$status
 
 # The check must fail on a fast view with one clock-to-output arc 10% slow, and on one whose pin
-# psum_data[269] has lost its wire (32 fF) and keeps 0.5 fF.
+# psum_data[269] carries 32 fF, the wire that its port buffer now hides from the top.
 VIEWS_FAULT_DIR := $(VIEWS_TOP_DIR)/faults
 
 views-check-fails: $(HANDOFF_DIR)/acb_ff.lib $(VIEWS_TOP_DIR)/layout_ff.tsv $(TOP_INPUTS) flow/check_views.py \
-    tests/handoff/scale_arc.py tests/handoff/drop_pin_wire.py
+    tests/handoff/scale_arc.py tests/handoff/set_pin_capacitance.py
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	@for fault in arc wire; do \
 	  view=$(VIEWS_FAULT_DIR)/acb_ff_$$fault.lib; \
 	  case $$fault in \
 	    arc) $(PYTHON) tests/handoff/scale_arc.py --view $< --pin 'drain_data[7]' --table cell_rise --factor 1.1 \
 	           --output $$view || exit 1; expected='MISS output_max drain_data\[7\] rise:';; \
-	    wire) $(PYTHON) tests/handoff/drop_pin_wire.py --view $< --pin 'psum_data[269]' --capacitance 0.5 \
+	    wire) $(PYTHON) tests/handoff/set_pin_capacitance.py --view $< --pin 'psum_data[269]' --capacitance 32 \
 	           --output $$view || exit 1; expected='MISS (setup|hold) psum_data\[269\] (rise|fall):';; \
 	  esac; \
 	  $(call top_session,ff,flow/views_top.tcl,$(VIEWS_FAULT_DIR)/$$fault.tsv,$(VIEWS_FAULT_DIR)/$$fault.log,\
