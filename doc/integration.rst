@@ -72,9 +72,13 @@ every port (shift mode)                             scan clock   all       2,000
 The minimum of 0 means that an input may change as soon as the clock has
 reached the port registers, and that no output changes before then. The block
 was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input, the clocks
-included, and with 4 fF on every output, in both modes. The timing views are
-exact at that boundary and leave the driving cell's own delay to the top,
-which times the ports with its own drivers and loads (`Timing views`_).
+included, and with 4 fF on every output, in both modes. Every input and clock
+pin drives one buffer of the block's at the pin, so the top's driver sees one
+pin and a short wire, under 3 fF in all. The timing views are exact at the
+signed-off boundary, follow the layout within a fraction of a ps with a
+``BUFx2`` or a ``BUFx12`` on the inputs, and leave the driving cell's own delay
+to the top, which times the ports with its own drivers and loads
+(`Timing views`_).
 
 Resets and the drain
 ====================
@@ -325,8 +329,10 @@ block's clock tree carries many of them (the leaf net of
 ``clkbuf_leaf_23_clk`` holds 18.9 fF early and 25.0 fF late at SS).
 
 Each input pin's capacitance holds its pin and the wire behind it, which the
-top's driver loads: 32.6 fF on ``psum_data[269]``, whose wire runs 85 um into
-the block, and 12.9 fF on ``clk``.
+top's driver loads. Since every input and clock pin drives one buffer at the
+pin, that is the buffer's pin and a wire of a few um: 0.73 fF on
+``psum_data[269]`` at SS (32.6 fF in release 1.0.1, whose wire ran 85 um into
+the block bare) and 2.5 fF on ``clk`` (12.9 fF).
 
 The router's model writer times every arc from an ideal ramp at the pin and
 puts the pin's wire on the driver as a lumped capacitance. A real driver on
@@ -337,9 +343,13 @@ boundary that the block's constraints name, a ``BUFx4_ASAP7_75t_L`` on every
 input and clock pin and 4 fF on every output, the gap between the model in a
 small top and the layout timed flat in that top is added to each arc, one
 offset to each table. *Release 1.0.1*, section "Cause", has the terms path by
-path. On layout p40-13 the offsets run from -19.1 to +16.5 ps at SS,
-the largest on the long ``psum_data`` wires, and 2.0 to 4.0 ps on clock to
-output, from ``clk``.
+path. On layout p40-13 the offsets ran from -19.1 to +16.5 ps at SS, the
+largest on the long bare ``psum_data`` wires. With a buffer at every pin the
+boundary term is small: on layout p40-23 it is within 0.9 ps on setup and hold
+and 0.3 ps on clock to output and the latency at SS, and the offsets, from
+-5.7 to +1.8 ps, are mostly the writer's own error, which is largest on the
+control inputs that fan out into gates (``axil_arvalid``, ``drain_ready``)
+(*Release 1.1*, "Timing views").
 
 How they were checked
 ---------------------
@@ -352,36 +362,25 @@ output port, and the earliest and latest clock arrival at the registers of
 ``clk`` and ``csr_clk``. Each figure must agree within 3 ps, and each kind of
 figure within 1.5 ps on its median. At the specified boundary the views agree
 by construction (within 0.01 ps), so that pass holds the written files to the
-layout, each at its own corner. A second pass loads every output with 12 fF,
-which the terms never saw, and there the views agree within 0.9 ps at every
-corner. The check fails on a view with one clock-to-output arc 10% slow, and on
-one whose ``psum_data[269]`` lost the wire from its pin capacitance
-(``make views-check-fails``).
+layout, each at its own corner. Three more passes change what the terms never
+saw: every output loaded with 12 fF, and every input and clock pin driven by a
+``BUFx2_ASAP7_75t_L`` or by a ``BUFx12_ASAP7_75t_L``. On layout p40-23 the
+views agree within 1.9 ps with 12 fF (the writer's own error on the
+clock-to-output slope of ``drain_data[1068]``) and within 0.4 ps with either
+driver, at every corner. The check fails on a view with one clock-to-output
+arc 10% slow, and on one whose ``psum_data[269]`` pin still carries the 32 fF
+of wire that its port buffer hides (``make views-check-fails``).
 
 Other drivers
 -------------
 
-With other drivers the boundary terms are no longer exact, and the long input
-wires part most. ``make views-drivers`` times the SS view and the layout with
-other cells on every input (*Release 1.0.1*, "Other drivers"):
-
-======================================  ========================  ==================
-Inputs driven by, outputs loaded with   Setup and hold, largest   Clock to output,
-                                                                  latency
-======================================  ========================  ==================
-``BUFx2_ASAP7_75t_L``, 4 fF             -9.9 ps setup, +8.9 ps    within 0.7 ps
-                                        hold (``psum_data``)
-``BUFx12_ASAP7_75t_L``, 4 fF            +11.0 ps setup, -10.0 ps  within 0.1 ps
-                                        hold (``psum_data``)
-``BUFx4_ASAP7_75t_L``, 40 fF            within 2.9 ps             within 2.3 ps
-======================================  ========================  ==================
-
-A positive setup gap or a positive hold gap is a view that is optimistic. With
-a driver weaker than ``BUFx4_ASAP7_75t_L`` the views are optimistic on hold at
-the ``psum_data`` pins with long wires by up to 8.9 ps; with a stronger one,
-on setup by up to 11.0 ps. The top should drive ``psum_*`` with
-``BUFx4_ASAP7_75t_L`` or an equal cell at the pin, as the block's constraints
-assume, or keep 9 ps of hold margin (weaker driver) or 11 ps of setup margin
-(stronger driver) at those pins. Clock to output and the latency hold within
-1 ps with either driver.
+In release 1.0.1 the long ``psum_data`` wires ran bare from the pins, and the
+views, exact with a ``BUFx4_ASAP7_75t_L`` on the inputs, parted from the
+layout by up to 11 ps with a ``BUFx2`` or a ``BUFx12`` (*Release 1.0.1*,
+"Other drivers"). With a buffer at every pin, ``views-check`` holds both
+drivers to the same bounds as the specified one, and they agree within 0.4 ps,
+so the top may drive the inputs with a ``BUFx2``, a ``BUFx4`` or a ``BUFx12``
+without a margin of its own; other drivers were not tried. ``make views-drivers`` still times the SS view and
+the layout with other drivers and loads, ``BUFx4_ASAP7_75t_L`` with 40 fF on
+every output among them.
 

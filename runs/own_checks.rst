@@ -50,11 +50,12 @@ folder and are not kept.
      - ``FAIL round 7/2``; ``FAIL result 48 differs``, exit 1
    * - ``views-check``
      - each corner's Liberty view and the layout, both timed in the small top
-     - the FF view with the rising delay of ``drain_data[7]`` scaled by 1.1; the FF view with
-       ``psum_data[269]``'s 32.1 fF of wire taken out of its pin (``make views-check-fails``)
-     - ``MISS output_max drain_data[7] rise``, +25.0 ps; ``MISS setup psum_data[269] rise``,
-       +24.9 ps, and its hold, -22.4 ps (so-5). Release 1.0's views, without boundary terms, fail
-       too: 3,689 to 5,361 misses a corner
+     - the FF view with the rising delay of ``drain_data[7]`` scaled by 1.1; the FF view whose
+       ``psum_data[269]`` pin carries 32 fF, the wire that its port buffer hides since release 1.1
+       (``make views-check-fails``; up to 1.0.1 the fault took that wire out of the pin)
+     - ``MISS output_max drain_data[7] rise``, +26.3 ps; ``MISS setup psum_data[269] rise``,
+       -32.6 ps, and its hold, +29.7 ps (layout p40-23). Release 1.0's views, without boundary
+       terms, fail too: 3,689 to 5,361 misses a corner
    * - ``outline-test``
      - the abstract, the OVERLAP layer and a small top placed round the block
      - one pin moved inside the L; an OVERLAP shape over the whole box (``make outline-test-fails``)
