@@ -1,17 +1,31 @@
-Release 1.1
-===========
+Release 1.1 (not signed off)
+============================
 
 Release 1.1 of the accumulation buffer is a new base-layer layout, p40-23, of the frozen RTL,
 testbench, outline, pins and floorplan of release 1.0. It has fewer hold buffers, one buffer at
 each input pin, the clock entering through a buffer at its pin, and spare cells, so that the fix
 after this one can be made in metal only. It was built by the release run so-6: ``make signoff
-SIGNOFF_FLAGS="--release --record"`` at commit @COMMIT@, from a fresh clone beside the locked
-files and an empty build folder.
+SIGNOFF_FLAGS=--release`` at commit d96f701, from a fresh clone beside the locked files and an
+empty build folder, after its figures had been recorded by a run of their own.
 
 Verdict
 -------
 
-@VERDICT@
+The run ended ``SIGNOFF FAIL acb (not signed off): 30 passed; failed: clocks; not applicable:
+frozen, antenna, levels``. The failing items are ``slew/func/TT`` and ``slew/shift/TT``: two clock
+pins on the leaf net ``clknet_leaf_0__022180_`` (11 sinks behind one ``BUFx12``, 54 um wide) see
+63.0 ps of slew at TT against 60 ps. So release 1.1 is not signed off, and 1.0.1 stays the release
+to use; the item is listed in ``signoff/pending``. Every other check passed: the lock (which ran,
+the clone lying beside the locked limits), the rebuilt views (7 of 7), the planted faults (5 of 5),
+the record (18 of 18), timing with setup +14.1 ps at SS and hold +5.0 ps at FF, electrical, DRC,
+LVS and the drop. ``runs/so-6.rst`` has the run. Sign-off refuses ``--record`` with ``--release``,
+so ``runs/signoff.csv`` was written first by ``signoff run --only placement,routing,power,slack
+--record`` on the same layout (commit 967ebf7, whose sources are d96f701's).
+
+The candidate layouts were judged with ``signoff run --only slack,electrical`` (7 to 9 minutes);
+the clocks check, which takes about an hour, first ran here. No earlier layout had come within
+15 ps of the clock slew limit (so-5: 44.0 ps). The next layout needs a clock slew target in the
+flow, or leaf nets split past about 30 um, and ``--only clocks`` before the release run.
 
 What changed
 ------------
@@ -60,7 +74,48 @@ The records of the trials are ``runs/p40-14.rst`` to ``runs/p40-23.rst``, failed
 Against release 1.0.1
 ---------------------
 
-@TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (so-5, layout p40-13)
+     - 1.1 (so-6, layout p40-23)
+   * - Setup at SS
+     - +14.2 ps
+     - +14.1 ps
+   * - Hold at SS / TT / FF
+     - +18.6 / +11.4 / +5.5 ps
+     - +17.5 / +11.6 / +5.0 ps
+   * - Port registers' spread at SS / TT / FF
+     - 18.8 / 13.4 / 11.0 ps
+     - 14.3 / 10.6 / 9.1 ps
+   * - Hold cells (delay cells among them)
+     - 9,934 (none)
+     - 1,496 (1,380)
+   * - Placed standard cells after routing (spare cells among them)
+     - 74,193 (none)
+     - 67,980 (720)
+   * - Cell area
+     - 12,699.7 um2
+     - 12,311.0 um2
+   * - Wire length
+     - 704,045 um
+     - 752,867 um
+   * - Power at the workload (TT, estimate)
+     - 108.1 mW
+     - 111.5 mW
+   * - SLVT share
+     - 4.79%
+     - 6.56%
+   * - Static IR drop, VDD / VSS
+     - 1.57% / 1.39%
+     - 1.41% / 1.49%
+   * - Input pin capacitance, ``psum_data[269]`` / ``clk`` (SS)
+     - 32.6 / 12.9 fF
+     - 0.73 / 2.5 fF
+   * - Views against the layout with a ``BUFx2`` or ``BUFx12`` on the inputs
+     - up to 11.0 ps apart
+     - within 0.4 ps
 
 Hold cells by where they sit
 ----------------------------
@@ -123,16 +178,101 @@ the writer's own error, largest on control inputs that fan out into gates (setup
 pins' capacitance is the buffer's pin and a short wire: 0.73 fF on ``psum_data[269]`` (32.6 fF in
 1.0.1) and 2.5 fF on ``clk`` (12.9 fF).
 
-@VIEWS@
+``make views-check``, each view against the layout in the small top, largest gap (ps) over setup and
+hold, output arrival and latency (figures from the run on the build of p40-23 ahead of the release run, whose views are
+the same files bit for bit; so-6's own checks ran the same 12 passes and passed):
+
+======  ===============  =======================  =====================  ======================
+Corner  BUFx4, 4 fF      BUFx4, 12 fF on outputs  BUFx2 on the inputs    BUFx12 on the inputs
+======  ===============  =======================  =====================  ======================
+SS      within 0.01      1.91 (output)            0.37 (setup)           0.23 (setup)
+TT      within 0.01      1.77 (output)            0.24 (setup)           0.16 (setup, hold)
+FF      within 0.01      1.37 (output)                   0.25 (setup)                 0.15 (setup)
+======  ===============  =======================  =====================  ======================
+
+In 1.0.1, ``make views-drivers`` read 9.9 ps (``BUFx2``) and 11.0 ps (``BUFx12``) on the long
+``psum_data`` wires at SS, outside the bounds. Both planted faults fail the check: the FF view with
+``drain_data[7]``'s rising delay scaled by 1.1 (``MISS output_max drain_data[7] rise``, +26.3 ps)
+and the FF view whose ``psum_data[269]`` pin carries 32 fF (``MISS setup psum_data[269] rise``,
+-32.6 ps, and its hold, +29.7 ps).
 
 Hand-off views
 --------------
 
-@CHECKSUMS@
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - File
+     - Size (bytes)
+     - SHA-256
+   * - ``acb.gds``
+     - 126,713,792
+     - ``5c5831074996a8473ee893985201c4e6fd914aa6ae694d655db7d2388044a8c5``
+   * - ``acb.lef``
+     - 3,603,819
+     - ``1e42c5dbaa6dcada4adb5ef19018f795004fc1f3389103891b9f11b5bd0129ba``
+   * - ``acb.sdc``
+     - 1,028,522
+     - ``58e9177b00ca124d5161ef9823c6784ca50f4d232a2afd3e21479341cca8c082``
+   * - ``acb.v``
+     - 20,173,045
+     - ``116dc0ee41ff7d49b80f7ddae54ba31130e7681d72e6bc70180f5b26087eeb82``
+   * - ``acb_ff.lib``
+     - 7,811,574
+     - ``ba6bf350685221b18dde79a9b02a4fccf836a22209eb43c3cadfbe80a9b35e35``
+   * - ``acb_ff.spef``
+     - 151,119,264
+     - ``062aa631e9a7e960c8be8a110b698cf4dd32d594dd04afc97a3f08960cb1cb27``
+   * - ``acb_keepout.tcl``
+     - 1,565
+     - ``9da03453e7a53daa71c686fed5e0a49b95fd0aa8df00b42e97072be20c69355e``
+   * - ``acb_overlap.lef``
+     - 170
+     - ``895ca31cbdbf7452f069ec65c58eb6e43643fe73ccbd2e56ffaa609debb69ce9``
+   * - ``acb_ss.lib``
+     - 7,678,579
+     - ``a4f4867992a4006a00f43994cd26e8dde5a71f8cc69906bd8abbcdae868b87aa``
+   * - ``acb_ss.spef``
+     - 151,119,264
+     - ``062aa631e9a7e960c8be8a110b698cf4dd32d594dd04afc97a3f08960cb1cb27``
+   * - ``acb_tt.lib``
+     - 7,892,275
+     - ``1318e53ed83434ba768187f4fd738b468d4b6ab4a385481cc1d6eb07882ee804``
+   * - ``acb_tt.spef``
+     - 151,119,264
+     - ``062aa631e9a7e960c8be8a110b698cf4dd32d594dd04afc97a3f08960cb1cb27``
+   * - ``placement.rst``
+     - 11,171
+     - ``c296fe74fdfea8fe5995d150900b3eae6e089196bc81e4a6ad35935ac152b959``
+
+SHA-256 of the parasitics without their ``*DATE`` line:
+
+- ``acb_ff.spef``: ``fab66df5328609a21888b0d1ba27de46147ebbe356b338c4250ac0aed79e4cc4``
+- ``acb_ss.spef``: ``fab66df5328609a21888b0d1ba27de46147ebbe356b338c4250ac0aed79e4cc4``
+- ``acb_tt.spef``: ``fab66df5328609a21888b0d1ba27de46147ebbe356b338c4250ac0aed79e4cc4``
+
+The synthesized netlist (``build/synth/acb.v``) is 1.0's and 1.0.1's bit for bit, SHA-256
+``0c54e03e54e5ef558a8bb4f9857f76f65c1238a9ec382fbadfc23cf26df9a418``, since the RTL, the synthesis
+script and its settings are unchanged. The final DEF is ``0b32bb7a...``, equal to that of layout
+p40-23 built before the release run from the same sources. The LEF files ``acb_overlap.lef`` and
+``acb_keepout.tcl`` keep 1.0's checksums, as the outline did not change; every other view is new.
+
+Release 1.0.1 stays rebuildable from its commit: a fresh clone at d378b39 with an empty build
+folder, after these changes, synthesised the same netlist (``0c54e03e...``) and ran the flow to the
+same final DEF as so-5 (``f1accf25...``, *Release 1.0.1*, "Hand-off views").
 
 Open at this release
 --------------------
 
+- Clock-pin slew at TT: 63.0 ps at two pins against 60 ps (above); release 1.1 is not signed off.
+- Power at the workload rose from 108.1 to 111.5 mW. The hold cells take 0.36 mW where 1.0.1's
+  took 2.53 mW, but the port buffers now drive the long input wires, whose switching (3.2 of their
+  3.8 mW) the top's drivers carried before, and the reordered scan links add about 28,800 um of
+  wire between cells (52,900 um against 24,100 um, measured cell to cell), which loads the flops'
+  QN nets in functional operation too; the wire length rose by 48,800 um. Both from sign-off's
+  power report by instance (estimates, as the bank's power is the specified one). A reorder
+  bounded by link length would take back part of the wire.
 - The bank has a typical timing view only and no layout, and its power is the specified 2.0 mW,
   so paths through it, the power and the drop are estimates.
 - Global routing still reads about 9,200 gcell edges over the adjusted capacity over the bank
@@ -145,7 +285,7 @@ Open at this release
 Rebuilding
 ----------
 
-From a clone of the repository at commit @COMMIT@ (``git checkout @COMMIT@``), with ``build/``
+From a clone of the repository at commit d96f701 (``git checkout d96f701``), with ``build/``
 empty or a link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--release

@@ -28,3 +28,4 @@ p40-20,2026-12-26,f5502ca-dirty,40,final,-82.8,-82.8,6.1,0,0,35990.4,68943,slew 
 p40-21,2026-12-26,f5502ca-dirty,40,route,,,,0,207,35990.4,,slew repair ahead of the routed repair; 207 router violations over bank 5 after three calls; stopped
 p40-22,2026-12-26,08707b9,40,final,6.9,0.0,6.1,0,0,35990.4,69216,port buffers BUFx4 ahead of wires over 60 um and a 10% slew margin at placement; 2856 hold cells; sign-off setup 11.2 ps and hold 3.4 ps; electrical failed (331.8 ps on a flop's 60 um net)
 p40-23,2026-12-26,ff8150b,40,final,9.9,0.0,6.2,0,0,35990.4,67980,every slew held to 300 ps in the flow; 1496 hold cells (1380 delay cells); sign-off slack and electrical pass (setup 14.1 ps and hold 5.0 ps); layout of release 1.1
+so-6,2026-12-26,d96f701,40,signoff,14.1,0.0,5.0,0,0,35990.4,67980,release run of 1.1 on p40-23 from a fresh clone beside the locked limits; SIGNOFF FAIL: clocks (2 clock pins at 63.0 ps against 60 ps at TT); 30 checks pass; port skew 14.3 ps; drop 1.41%/1.49%; 111.5 mW
