@@ -20,6 +20,17 @@ set input_hold_margin 4
 set_input_delay {*}$core -min -$input_hold_margin [get_ports {psum_* drain_ready layer_start rst_n scan_in*}]
 set_input_delay {*}$csr -min -$input_hold_margin [concat [get_ports csr_rst_n] $axil_inputs]
 
+# Input setup margin of the flow's own
+#
+# For the same reason input setup ends read up to 11.5 ps better here than at sign-off, so the
+# inputs arrive later by this margin. runs/p40-27.rst derives it.
+set input_setup_margin 12
+set_input_delay {*}$core -max [expr {300 + $input_setup_margin}] [get_ports psum_*]
+set_input_delay {*}$core -max [expr {267 + $input_setup_margin}] [get_ports drain_ready]
+set_input_delay {*}$core -max [expr {333 + $input_setup_margin}] [get_ports {layer_start rst_n scan_in*}]
+set_input_delay {*}$csr -max [expr {333 + $input_setup_margin}] [get_ports csr_rst_n]
+set_input_delay {*}$csr -max [expr {733 + $input_setup_margin}] $axil_inputs
+
 # Slew held 20 ps under the kit's 320 ps in the flow
 #
 # Sign-off's extraction reads the slew of a long net a few percent above the router's reading:

@@ -622,6 +622,17 @@ Threshold voltage
 Cells are LVT by default. Timing repair may use SLVT on at most 25% of the
 placed standard cells, a cap set for the product's leakage budget.
 
+Once the layout is routed, a cell with 40 ps of setup slack to spare, on its
+own pins and on those of the cells it drives, and whose loads see at most
+150 ps of slew, becomes its RVT twin. The twin has the same footprint and
+pins, so no wire moves, and takes less internal energy per edge, the flop
+about 7% less per clock edge. A swap goes back where a path through or beside
+the cell would end under 20 ps of setup or under the flow's hold margin of
+7 ps, or where its loads would see over 200 ps of slew. Cells on port paths,
+clock-tree cells, clock gates, latches, tie and spare cells, and the flops on
+the leaf nets of port registers keep their threshold, so the ports' budgets
+and the tree's balance stay as built.
+
 Scan
 ====
 

@@ -53,6 +53,22 @@ foreach {label level} {input_pin_slew 0 input_buffer_slew 1} {
   puts $summary [format "%s_ps %.1f %s" $label $worst $where]
 }
 
+# Clock-pin slew at registers and banks
+set worst 0.0
+set where none
+set past50 0
+set past55 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 50.0} { incr past50 }
+  if {$slew > 55.0} { incr past55 }
+  if {$slew > $worst} {
+    set worst $slew
+    set where [get_full_name $pin]
+  }
+}
+puts $summary [format "clock_pin_slew_ps %.1f %s (%d pins past 50 ps, %d past 55 ps)" $worst $where $past50 $past55]
+
 source [file join $flow_dir port_skew.tcl]
 foreach clock {clk csr_clk} {
   port_register_skew $clock 25.0 $summary

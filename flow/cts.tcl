@@ -25,9 +25,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaves are held to 35 um, since the builder's wire estimate missed a 54 um leaf that routed to
+# 63.5 ps of slew at TT (p40-23).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -no_inverters -max_skew 30
+  -no_inverters -max_skew 30 -sink_clustering_max_diameter 35
 
 # Bank clocks on the register tree
 #
@@ -251,11 +253,9 @@ lassign [reorder_scan_chains $results/scan_chains_placed.txt $results/scan_chain
 puts "scan reorder: $before links captured later than they launched at the fast corner, $after now"
 estimate_parasitics -placement
 repair_timing -setup
-# Hold is repaired 6 ps past zero at both corners. Sign-off's own extraction reads the closest
-# ends a little worse than the router's, and hold inside the block reads a few ps worse again
-# when the top times the 16 copies flat. The repair keeps 5 ps of setup, so that no hold buffer
-# lands on the shared end of a long path.
-repair_hold -hold_margin 6 -setup_margin 5
+# Hold is repaired to the flow's margin at both corners. The repair keeps 5 ps of setup, so that
+# no hold buffer lands on the shared end of a long path.
+repair_hold -hold_margin $::hold_margin -setup_margin 5
 detailed_placement
 check_placement -verbose
 save_stage 3_cts

@@ -4,8 +4,18 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_timing_constraints
 set_propagated_clock [all_clocks]
+source $flow_dir/bank_hold.tcl
+bank_hold_margin
 layout_settings
 set block [ord::get_db_block]
+
+# Threshold voltage by slack
+source $flow_dir/port_skew.tcl
+source $flow_dir/vt_recover.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route.spef
+}
+set vt_swapped [recover_vt 40.0 20.0 $::hold_margin]
 
 # Fill and supplies
 #
@@ -48,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 puts $summary "placed_cells $cells"
+puts $summary "vt_recovered_cells $vt_swapped"
 set report [open $results/6_final_drc.rpt]
 set drc_text [read $report]
 close $report

@@ -67,7 +67,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 
 $(PNR_DIR)/route.sha: $(PNR_DIR)/cts.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl flow/bank_hold.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
 	@echo route: $(PNR_DIR)/4_5_route.log
@@ -77,7 +77,7 @@ route: $(PNR_DIR)/5_route.odb
 
 # Fill, checks and extracted timing at both corners; the GDS follows from the final DEF.
 $(PNR_DIR)/final.sha: $(PNR_DIR)/route.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/route.sha flow/setup.tcl flow/final.tcl flow/hold_buffers.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/route.sha flow/setup.tcl flow/final.tcl flow/hold_buffers.tcl flow/vt_recover.tcl flow/bank_hold.tcl flow/port_skew.tcl,$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha $(PNR_DIR)/5_route.odb
 	@echo final: $(PNR_DIR)/6_final.log
@@ -122,7 +122,7 @@ route-gate: final
 # run on the same layout (SIGNOFF_TIMING names its folder for the functional mode)
 SIGNOFF_TIMING ?= $(BUILD)/signoff/acb.slack/timing/func
 
-.PHONY: slack port-hold-gap
+.PHONY: slack port-hold-gap port-setup-gap
 slack: final
 	$(SIGNOFF) run signoff/acb.toml --only slack --out $(BUILD)/signoff/acb.slack -j $(THREADS)
 
@@ -131,6 +131,20 @@ port-hold-gap: final
 	  flow/port_hold_gap.tcl > /dev/null
 	$(PYTHON) flow/port_hold_gap.py --flow $(PNR_DIR)/6_final_hold_ends.tsv --signoff $(SIGNOFF_TIMING) \
 	  | tee $(PNR_DIR)/6_final_hold_gap.txt
+
+port-setup-gap: final
+	@$(FLOW_ENV) GAP_SIDE=max HOLD_ENDS=$(PNR_DIR)/6_final_setup_ends.tsv $(PNR_STAGE) \
+	  -log $(PNR_DIR)/6_final_setup_ends.log flow/port_hold_gap.tcl > /dev/null
+	$(PYTHON) flow/port_hold_gap.py --check setup --flow $(PNR_DIR)/6_final_setup_ends.tsv \
+	  --signoff $(SIGNOFF_TIMING) | tee $(PNR_DIR)/6_final_setup_gap.txt
+
+# Power at the workload by kind of cell, from a sign-off power run's report by instance
+# (SIGNOFF_POWER names that run's power folder)
+SIGNOFF_POWER ?= $(BUILD)/signoff/acb/power
+
+.PHONY: power-split
+power-split:
+	$(PYTHON) flow/power_split.py $(SIGNOFF_POWER)/instances.tsv
 
 # functional timing at the slow corner by kind of path, and the placed cell count
 place-timing: $(PNR_DIR)/2_3_place_timing.txt

@@ -122,19 +122,23 @@ proc balance_port_registers {clock window reach} {
     return 0
   }
 
-  # tree nets with their domain and their loads' places
+  # Leaf nets only: a register on an upper net sees its slew (65 ps at SS on p40-24).
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set loads {}
+    set upper 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set upper 1
+        }
       }
     }
-    if {[llength $loads]} {
+    if {[llength $loads] && !$upper} {
       lappend nets $net [clock_domain_root $net] $loads
     }
   }

@@ -4,8 +4,14 @@ read_db $results/3_cts.odb
 set ::clock_tree_built 1
 read_timing_constraints
 set_propagated_clock [all_clocks]
+source $flow_dir/bank_hold.tcl
+bank_hold_margin
 layout_settings
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Setup target on extracted wires. Global routes keep 5 ps, since 12 ps there left 147 router
+# violations (p40-28).
+set ::routed_setup_margin 14
 run_hook route
 
 # Detailed routing, called again from its own wires while violations are left and the count falls
@@ -30,7 +36,7 @@ global_route -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold -hold_margin 6 -setup_margin 5
+repair_hold -hold_margin $::hold_margin -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_congestion_repair.rpt
 check_placement -verbose
@@ -89,10 +95,10 @@ if {$hold_removed} {
   extract_for_timing
 }
 global_route -start_incremental
-hold_launch_buffers 6.0 40.0
+hold_launch_buffers $::hold_margin 40.0
 # The port pass moves clock pins after the routed repair, and a scan link whose SI is the first pin
 # after its launching flop has no launch side to pad: the ends left under the margin are padded.
-repair_hold -hold_margin 6 -setup_margin 5
+repair_hold -hold_margin $::hold_margin -setup_margin 5
 detailed_placement
 global_route -end_incremental
 route_detailed

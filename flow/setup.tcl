@@ -50,6 +50,9 @@ proc layout_settings {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Hold margin of every repair, ps. Sign-off reads register ends about 1 ps under the flow (p40-30).
+set ::hold_margin 7
+
 # Hold repair, which may also take the delay cells that HOLD_DELAY_CELLS names, though the dont-use
 # list bars them everywhere else. It mends the ends under the margin and pads no others: the margin
 # is set from what sign-off reads, and the router's own padding of ends that meet it narrowly cost
