@@ -16,9 +16,9 @@ proc hook_route {} {
   set_extraction_rules_file -flow $::platform/rcx_patterns.rules
 }
 
-# Setup, hold and limits repaired again on extracted wires, at both corners, with 5 ps of setup and
-# 6 ps of hold in hand, and the changes routed.
+# Setup, hold and limits repaired again on extracted wires, at both corners, with the route stage's
+# setup margin and the flow's hold margin in hand, and the changes routed.
 proc hook_routed {} {
-  repair_routed_timing -hold_margin 6 -setup_margin 5 -hold_args {-hold_missed_only} \
+  repair_routed_timing -hold_margin $::hold_margin -setup_margin $::routed_setup_margin -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
