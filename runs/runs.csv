@@ -28,4 +28,13 @@ p40-20,2026-12-26,f5502ca-dirty,40,final,-82.8,-82.8,6.1,0,0,35990.4,68943,slew 
 p40-21,2026-12-26,f5502ca-dirty,40,route,,,,0,207,35990.4,,slew repair ahead of the routed repair; 207 router violations over bank 5 after three calls; stopped
 p40-22,2026-12-26,08707b9,40,final,6.9,0.0,6.1,0,0,35990.4,69216,port buffers BUFx4 ahead of wires over 60 um and a 10% slew margin at placement; 2856 hold cells; sign-off setup 11.2 ps and hold 3.4 ps; electrical failed (331.8 ps on a flop's 60 um net)
 p40-23,2026-12-26,ff8150b,40,final,9.9,0.0,6.2,0,0,35990.4,67980,every slew held to 300 ps in the flow; 1496 hold cells (1380 delay cells); sign-off slack and electrical pass (setup 14.1 ps and hold 5.0 ps); layout of release 1.1
+p40-24,2026-12-26,5dcc49d-dirty,40,final,9.1,0.0,6.1,0,0,35990.4,68692,clock-tree leaves of at most 35 um; threshold swap by slack (all went back); the port pass put two reset registers on an upper tree net: SS setup 3.3 ps in the flow's SS session; clock pins 48.7 ps at TT
+p40-25,2026-12-26,5dcc49d-dirty,40,route,,,,,,35990.4,,power recovery after the tree-stage repair changed no cell for power; stopped
+p40-26,2026-12-26,5dcc49d-dirty,40,route,,,,,,35990.4,,double spacing on 923 long input wires; the global router dropped it on 870 for congestion; stopped
+p40-27,2026-12-26,5dcc49d-dirty,40,final,9.2,0.0,6.0,0,0,35990.4,68689,port pass on leaf nets only; swap rules beside the path; 15471 cells to RVT; a swapped port buffer left 322.9 ps at a flop pin
+p40-28,2026-12-26,5dcc49d-dirty,40,route,,,,0,147,35990.4,,setup repairs aim at 12 ps on global routes and extracted wires; detailed routing stuck at 147 violations; failed
+p40-29,2026-12-26,5dcc49d-dirty,40,final,20.2,0.0,6.0,0,0,35990.4,68665,setup repairs aim at 16 ps; port-register spread 31.2 ps at SS; sign-off setup 11.9 ps (input path) and FF hold 4.9 ps
+p40-30,2026-12-26,5dcc49d-dirty,40,final,13.0,0.0,6.0,0,0,35990.4,68688,12 ps on extracted wires only; swaps kept under 150/200 ps of slew; sign-off slack and electrical pass with setup 7.9 ps (swapped cells on an input path) and FF hold 5.1 ps
+p40-31,2026-12-26,5dcc49d-dirty,40,final,14.7,0.0,7.0,0,0,35990.4,68029,inputs 12 ps later for setup in the flow; routed setup target 14 ps; hold margin 7 ps; no swaps on port paths; sign-off setup 18.5 ps and FF hold 4.4 ps at a bank input
+p40-32,2026-12-26,5dcc49d-dirty,40,final,14.6,0.0,7.0,0,0,35990.4,68085,bank clock pins 6 ps more hold uncertainty on routed wires; 1882 hold cells; 15419 cells to RVT; sign-off slack and electrical pass (setup 18.4 ps and hold 5.9 ps); clock pins 48.7 ps at TT in the flow; layout of release 1.1
 so-6,2026-12-26,d96f701,40,signoff,14.1,0.0,5.0,0,0,35990.4,67980,release run of 1.1 on p40-23 from a fresh clone beside the locked limits; SIGNOFF FAIL: clocks (2 clock pins at 63.0 ps against 60 ps at TT); 30 checks pass; port skew 14.3 ps; drop 1.41%/1.49%; 111.5 mW
