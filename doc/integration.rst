@@ -32,21 +32,21 @@ and 8 ps elsewhere), so a larger offset at the ports is not covered. In the
 shift mode both ports carry the same 100 MHz scan clock.
 
 The insertion delay of each clock is the mean clock arrival at its port
-registers, the 2,618 registers on ``clk`` and the 206 on ``csr_clk`` that face
+registers, the 2,621 registers on ``clk`` and the 206 on ``csr_clk`` that face
 a port. The top balances its own tree to these figures. They are the same in
 the shift mode.
 
 ======  ==============  ==============
 Corner  ``clk``         ``csr_clk``
 ======  ==============  ==============
-SS      280.4 ps        271.8 ps
-TT      204.6 ps        199.9 ps
-FF      161.3 ps        157.6 ps
+SS      293.1 ps        312.6 ps
+TT      219.2 ps        230.2 ps
+FF      177.0 ps        181.6 ps
 ======  ==============  ==============
 
 The port registers stay close to that mean. The largest distance on ``clk`` is
-18.8 ps at SS (13.4 ps at TT, 11.0 ps at FF), against the 33.3 ps that
-sign-off allows. On ``csr_clk`` it is 10.2 ps at SS against 66.7 ps.
+13.5 ps at SS (10.3 ps at TT, 9.9 ps at FF), against the 33.3 ps that
+sign-off allows. On ``csr_clk`` it is 2.5 ps at SS against 66.7 ps.
 
 Port budgets
 ============
@@ -323,14 +323,14 @@ clock to output and the clock tree paths, are nominal, and the top applies its
 own derate to them as to its cells: with 0.95 and 1.05, as the block's own
 constraints use. The early clock-to-output delays are in the timing groups
 with an ``sdf_cond``. They are nominal too: the early and late arcs of one
-pin part by up to 17 ps at SS because the kit's pins have a smallest and a
-largest capacitance, which the timer takes for early and late paths, and the
-block's clock tree carries many of them (the leaf net of
-``clkbuf_leaf_23_clk`` holds 18.9 fF early and 25.0 fF late at SS).
+pin part because the kit's pins have a smallest and a largest capacitance,
+which the timer takes for early and late paths, and the block's clock tree
+carries many of them (by up to 17 ps at SS on layout p40-23, whose leaf net
+of ``clkbuf_leaf_23_clk`` held 18.9 fF early and 25.0 fF late).
 
 Each input pin's capacitance holds its pin and the wire behind it, which the
 top's driver loads. Since every input and clock pin drives one buffer at the
-pin, that is the buffer's pin and a wire of a few um: 0.73 fF on
+pin, that is the buffer's pin and a wire of a few um: 0.81 fF on
 ``psum_data[269]`` at SS (32.6 fF in release 1.0.1, whose wire ran 85 um into
 the block bare) and 2.5 fF on ``clk`` (12.9 fF).
 
@@ -345,10 +345,10 @@ small top and the layout timed flat in that top is added to each arc, one
 offset to each table. *Release 1.0.1*, section "Cause", has the terms path by
 path. On layout p40-13 the offsets ran from -19.1 to +16.5 ps at SS, the
 largest on the long bare ``psum_data`` wires. With a buffer at every pin the
-boundary term is small: on layout p40-23 it is within 0.9 ps on setup and hold
+boundary term is small: on layout p40-32 it is within 0.5 ps on setup and hold
 and 0.3 ps on clock to output and the latency at SS, and the offsets, from
--5.7 to +1.8 ps, are mostly the writer's own error, which is largest on the
-control inputs that fan out into gates (``axil_arvalid``, ``drain_ready``)
+-8.6 to +1.6 ps, are mostly the writer's own error, which is largest on the
+control inputs that fan out into gates (``rst_n``, ``drain_ready``)
 (*Release 1.1*, "Timing views").
 
 How they were checked
@@ -364,9 +364,9 @@ figure within 1.5 ps on its median. At the specified boundary the views agree
 by construction (within 0.01 ps), so that pass holds the written files to the
 layout, each at its own corner. Three more passes change what the terms never
 saw: every output loaded with 12 fF, and every input and clock pin driven by a
-``BUFx2_ASAP7_75t_L`` or by a ``BUFx12_ASAP7_75t_L``. On layout p40-23 the
-views agree within 1.9 ps with 12 fF (the writer's own error on the
-clock-to-output slope of ``drain_data[1068]``) and within 0.4 ps with either
+``BUFx2_ASAP7_75t_L`` or by a ``BUFx12_ASAP7_75t_L``. On layout p40-32 the
+views agree within 1.3 ps with 12 fF (the writer's own error on the
+clock-to-output slope of ``drain_data[1064]``) and within 0.6 ps with either
 driver, at every corner. The check fails on a view with one clock-to-output
 arc 10% slow, and on one whose ``psum_data[269]`` pin still carries the 32 fF
 of wire that its port buffer hides (``make views-check-fails``).
@@ -378,7 +378,7 @@ In release 1.0.1 the long ``psum_data`` wires ran bare from the pins, and the
 views, exact with a ``BUFx4_ASAP7_75t_L`` on the inputs, parted from the
 layout by up to 11 ps with a ``BUFx2`` or a ``BUFx12`` (*Release 1.0.1*,
 "Other drivers"). With a buffer at every pin, ``views-check`` holds both
-drivers to the same bounds as the specified one, and they agree within 0.4 ps,
+drivers to the same bounds as the specified one, and they agree within 0.6 ps,
 so the top may drive the inputs with a ``BUFx2``, a ``BUFx4`` or a ``BUFx12``
 without a margin of its own; other drivers were not tried. ``make views-drivers`` still times the SS view and
 the layout with other drivers and loads, ``BUFx4_ASAP7_75t_L`` with 40 fF on

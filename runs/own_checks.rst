@@ -54,7 +54,7 @@ folder and are not kept.
        ``psum_data[269]`` pin carries 32 fF, the wire that its port buffer hides since release 1.1
        (``make views-check-fails``; up to 1.0.1 the fault took that wire out of the pin)
      - ``MISS output_max drain_data[7] rise``, +26.3 ps; ``MISS setup psum_data[269] rise``,
-       -32.6 ps, and its hold, +29.7 ps (layout p40-23). Release 1.0's views, without boundary
+       -30.3 ps, and its hold, +27.6 ps (layout p40-32). Release 1.0's views, without boundary
        terms, fail too: 3,689 to 5,361 misses a corner
    * - ``outline-test``
      - the abstract, the OVERLAP layer and a small top placed round the block
@@ -69,3 +69,7 @@ Sign-off plants five faults of its own in these checks on every release run (``[
 ``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
 share pushed to 30%, the notch moved and a bank write three cycles late. The last runs only with
 ``--release``, since it runs the bench twice.
+
+The reports ``port-hold-gap``, ``port-setup-gap`` and ``power-split`` pass or fail nothing. Each
+stops on a missing file, an end or a line that it can't read: ``power-split`` on a report by
+instance with a non-numeric power stopped with ``cannot read`` and exit 1.

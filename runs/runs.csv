@@ -38,3 +38,4 @@ p40-30,2026-12-26,5dcc49d-dirty,40,final,13.0,0.0,6.0,0,0,35990.4,68688,12 ps on
 p40-31,2026-12-26,5dcc49d-dirty,40,final,14.7,0.0,7.0,0,0,35990.4,68029,inputs 12 ps later for setup in the flow; routed setup target 14 ps; hold margin 7 ps; no swaps on port paths; sign-off setup 18.5 ps and FF hold 4.4 ps at a bank input
 p40-32,2026-12-26,5dcc49d-dirty,40,final,14.6,0.0,7.0,0,0,35990.4,68085,bank clock pins 6 ps more hold uncertainty on routed wires; 1882 hold cells; 15419 cells to RVT; sign-off slack and electrical pass (setup 18.4 ps and hold 5.9 ps); clock pins 48.7 ps at TT in the flow; layout of release 1.1
 so-6,2026-12-26,d96f701,40,signoff,14.1,0.0,5.0,0,0,35990.4,67980,release run of 1.1 on p40-23 from a fresh clone beside the locked limits; SIGNOFF FAIL: clocks (2 clock pins at 63.0 ps against 60 ps at TT); 30 checks pass; port skew 14.3 ps; drop 1.41%/1.49%; 111.5 mW
+so-7,2026-12-26,aa42bf3,40,signoff,18.4,0.0,5.9,0,0,35990.4,68085,release run of 1.1 on p40-32 from a fresh clone beside the locked limits; SIGNOFF PASS (31 checks; lock 3/3; record 18/18); clock pins 47.3 ps at TT; port skew 13.5 ps; drop 1.34%/1.24%; 110.3 mW
