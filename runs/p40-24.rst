@@ -1,5 +1,5 @@
 p40-24: a bound on the clock tree's leaves, and threshold voltage by slack
-=========================================================================
+==========================================================================
 
 p40-23, the layout of the 1.1 candidate, failed sign-off's clock slew check at TT: two register
 clock pins on ``clknet_leaf_0__022180_``, a leaf net behind a drain clock gate, saw 63.0 ps against

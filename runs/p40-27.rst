@@ -64,16 +64,16 @@ The flow against sign-off on input setup
 SS in the flow's two-corner session against the slack that sign-off's own timing lists for it. A
 positive gap is an end that the flow reads better than sign-off.
 
-=====================  =====  ===========================  ===========================
-Ends                   Count  p40-29 gap min / median / max  p40-30 gap min / median / max
-=====================  =====  ===========================  ===========================
-input ``psum_data``    84/92  -8.8 / 1.7 / 10.8 ps          -11.9 / 2.0 / 11.5 ps
-input ``rst_n``        7      -10.5 / -9.5 / 5.5 ps          -9.9 / -8.8 / 7.8 ps
-input ``scan_in``      1/2    -12.6 ps                        -7.9 / 7.0 / 7.0 ps
-input ``drain_ready``  29/31  -0.3 / 1.8 / 5.1 ps            0.8 / 2.6 / 5.8 ps
-input ``psum_valid``   7      1.9 / 3.4 / 4.6 ps             2.7 / 4.8 / 4.9 ps
-register to register   704    -30.4 / -6.8 / 0.8 ps          -28.9 / -6.7 / 0.4 ps
-=====================  =====  ===========================  ===========================
+=====================  =======  ===============================  ===============================
+Ends                   Count    p40-29 gap min / median / max    p40-30 gap min / median / max
+=====================  =======  ===============================  ===============================
+input ``psum_data``    84/92    -8.8 / 1.7 / 10.8 ps             -11.9 / 2.0 / 11.5 ps
+input ``rst_n``        7        -10.5 / -9.5 / 5.5 ps            -9.9 / -8.8 / 7.8 ps
+input ``scan_in``      1/2      -12.6 ps                         -7.9 / 7.0 / 7.0 ps
+input ``drain_ready``  29/31    -0.3 / 1.8 / 5.1 ps              0.8 / 2.6 / 5.8 ps
+input ``psum_valid``   7        1.9 / 3.4 / 4.6 ps               2.7 / 4.8 / 4.9 ps
+register to register   704/721  -30.4 / -6.8 / 0.8 ps            -28.9 / -6.7 / 0.4 ps
+=====================  =======  ===============================  ===============================
 
 Sign-off times the inputs from its own reference register at each corner, and its extraction and
 driver model read the long input wires end by end in their own way (the same cause as the inputs'

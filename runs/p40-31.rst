@@ -27,22 +27,21 @@ Results
 Flow figures from ``build/pnr/6_final_*.txt`` (each corner in a session of its own); sign-off from
 ``signoff run --only slack,electrical`` on the same build.
 
-=========================================  ==========  ==========  ==========
-Figure                                     p40-23      p40-31      p40-32
-=========================================  ==========  ==========  ==========
-Setup at SS, flow / sign-off               +11.8/+14.1 +14.7/+18.5 +14.6/+18.4
-Hold at FF, flow / sign-off                +6.2/+5.0   +7.0/+4.4   +7.2/+5.9
-Hold at TT, flow                           +11.6       +11.6       +9.9
-Port-register spread SS / TT / FF, flow    17.9/13.4/  13.9/11.1/  13.8/10.5/
-                                           11.4 ps     11.0 ps     10.4 ps
-Register clock-pin slew, TT / SS, flow     63.5/71.8   47.0/67.3   48.7/69.9
-Worst slew behind an input pin, SS, flow   289.5 ps    276.9 ps    259.2 ps
-Sign-off slack and electrical              pass        pass        pass
-Cells swapped to RVT                       none        15,240      15,419
-Hold cells (delay cells among them)        1,496       1,827       1,882 (1,668)
-Placed cells after routing                 67,980      68,029      68,085
-Router violations                          0           0           0
-=========================================  ==========  ==========  ==========
+=========================================  ==============  ==============  ==============
+Figure                                     p40-23          p40-31          p40-32
+=========================================  ==============  ==============  ==============
+Setup at SS, flow / sign-off               +11.8 / +14.1   +14.7 / +18.5   +14.6 / +18.4
+Hold at FF, flow / sign-off                +6.2 / +5.0     +7.0 / +4.4     +7.2 / +5.9
+Hold at TT, flow                           +11.6           +11.6           +9.9
+Port-register spread SS / TT / FF, flow    17.9/13.4/11.4  13.9/11.1/11.0  13.8/10.5/10.4
+Register clock-pin slew, TT / SS, flow     63.5 / 71.8     47.0 / 67.3     48.7 / 69.9
+Worst slew behind an input pin, SS, flow   289.5 ps        276.9 ps        259.2 ps
+Sign-off slack and electrical              pass            pass            pass
+Cells swapped to RVT                       none            15,240          15,419
+Hold cells (delay cells among them)        1,496 (1,380)   1,827 (1,637)   1,882 (1,668)
+Placed cells after routing                 67,980          68,029          68,085
+Router violations                          0               0               0
+=========================================  ==============  ==============  ==============
 
 Hold cells of p40-32 by where they sit (``build/pnr/6_final_hold_buffers.txt``): psum inputs 914,
 other inputs 58, bank inputs 187, between the clocks 133, register to register 217, scan paths
