@@ -11,6 +11,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).parent))
+import congestion_count  # noqa: E402
 import defread  # noqa: E402
 
 GENERATOR = "flow/pictures.py"
@@ -302,30 +303,6 @@ def units_picture(args):
         print(text)
 
 
-def congestion_entries(path):
-    """Boxes and overflow of the gcells that the global router reports over capacity."""
-    entries = []
-    kinds = {}
-    overflow = None
-    for line in open(path):
-        line = line.strip()
-        if line.startswith("violation type:"):
-            kind = line.split(":", 1)[1].split()[0].lower()
-            kinds[kind] = kinds.get(kind, 0) + 1
-        elif line.startswith("comment:"):
-            fields = dict(word.split(":") for word in line.split()[1:])
-            overflow = int(fields["congestion"])
-        elif line.startswith("bbox"):
-            numbers = [float(n) for n in re.findall(r"-?\d+\.?\d*", line)]
-            if len(numbers) < 4 or overflow is None or overflow < 1:
-                sys.exit(f"pictures: unparsed line in {path}: {line}")
-            entries.append((tuple(numbers[:4]), overflow))
-            overflow = None
-        elif line and not line.startswith("srcs:"):
-            sys.exit(f"pictures: unparsed line in {path}: {line}")
-    return entries, kinds
-
-
 # Overflow in tracks, each with its colour; the last takes all above it
 OVERFLOW = [(1, "#fdd262"), (2, "#f98e2b"), (3, "#e0301e"), (4, "#a50f15"), (5, "#4b0a5a")]
 MACRO_GREY = "#d4d4d4"
@@ -334,9 +311,12 @@ MACRO_GREY = "#d4d4d4"
 def congestion_picture(args):
     design = defread.Def(args.def_file)
     cells = defread.lef_cells(args.lef)
-    entries, kinds = congestion_entries(args.report)
-    if not entries:
-        sys.exit(f"pictures: no congested gcells in {args.report}")
+    try:
+        markers = congestion_count.read_markers(args.report)
+    except congestion_count.ReportError as error:
+        sys.exit(f"pictures: {error}")
+    gcells, overflow, directions = congestion_count.summary(markers)
+    entries = congestion_count.gcell_overflow(markers).items()
 
     layout, top = new_layout(design)
     add_rows(layout, top, design)
@@ -359,14 +339,13 @@ def congestion_picture(args):
         if tracks == most:
             text = f"{tracks} or more tracks over"
         legend.append((f"{text} ({count[tracks]:,} gcells)", colour))
-    overflow = sum(tracks for _, tracks in entries)
-    kinds = ", ".join(f"{number:,} {kind}" for kind, number in sorted(kinds.items()))
-    title = f"{Path(args.report).name}: {len(entries):,} gcells over the adjusted capacity ({kinds})"
+    kinds = ", ".join(f"{number:,} {kind}" for kind, number in sorted(directions.items()))
+    title = f"{Path(args.report).name}: {gcells:,} gcells over the adjusted capacity ({kinds})"
     sizes = sorted(round(x2 - x1, 3) for (x1, _, x2, _), _ in entries)
     note = (f"Gcells of {sizes[len(sizes) // 2]:.2f} um over the capacity left once a quarter of each "
             f"layer's tracks is held back, {overflow:,} tracks over in all.")
     save(layout, design, layers, bank_labels(design, cells), legend, title, note, args.outputs)
-    print(f"{len(entries)} gcells over capacity by {overflow} tracks")
+    print(f"{gcells} gcells over capacity by {overflow} tracks")
 
 
 def main():

@@ -71,5 +71,6 @@ delay and the delay cells, which pad by tens of ps in one cell, replace them, af
 4 ps input margin. The rest stay: an ingress register clocked after the reference register needs
 that difference in delay, which the interface's zero minimum input delay sets.
 
-Global routing reads 9,240 gcell edges over the adjusted capacity by 11,349 tracks, all with free
-tracks, as before over the bank columns; detailed routing closes at the first call of every step.
+The global router's congestion report (``build/pnr/4_congestion_repair.rpt``) lists 8,767 gcells
+over the adjusted capacity by 11,763 tracks, all with free tracks, as before over the bank columns.
+Detailed routing closes at the first call of every step.

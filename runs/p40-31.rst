@@ -49,6 +49,6 @@ other inputs 58, bank inputs 187, between the clocks 133, register to register 2
 
 At TT, the clock-pin slew that sign-off limits to 60 ps, the worst register pin reads 48.7 ps
 (``u_csr.core_csr_rst_n``); at SS, which sign-off does not limit, 233 pins read over 50 ps, the
-worst 69.9 ps. Global routing reads 9,329 gcell edges over
-the adjusted capacity over the bank columns (p40-23: about 9,200), and detailed routing closed at
-the first call every time.
+worst 69.9 ps. On p40-32 the global router's congestion report
+(``build/pnr/4_congestion_repair.rpt``) lists 6,916 gcells over the adjusted capacity over the bank
+columns (p40-31: 6,928, p40-23: 8,767), and detailed routing closed at the first call every time.

@@ -339,10 +339,11 @@ Open at this release
 - Power at the workload, 110.3 mW against the target of under 108.1 mW (above).
 - The bank has a typical timing view only and no layout, and its power is the specified 2.0 mW,
   so paths through it, the power and the drop are estimates.
-- Global routing reads 9,329 gcell edges over the adjusted capacity over the bank columns (1.0:
-  7,789), where the port buffers' input wires and the bank pins meet. The adjustment keeps a
-  quarter of each layer's tracks out of global routing, so those edges still have free tracks,
-  and detailed routing closed at the first call with no violation.
+- The global router's congestion report (``build/pnr/4_congestion_repair.rpt``) lists 6,916 gcells
+  over the adjusted capacity by 9,746 tracks in all (1.0: 7,789 gcells), over the bank columns,
+  where the port buffers' input wires and the bank pins meet. The adjustment keeps a quarter of
+  each layer's tracks out of global routing, so those gcells still have free tracks, and detailed
+  routing closed at the first call with no violation.
 - The flow's margins at the ports and banks rest on the gaps between its session and sign-off
   measured on these layouts (``runs/p40-14.rst``, ``runs/p40-27.rst``, ``runs/p40-31.rst``); a
   layout could come closer to them.
