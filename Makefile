@@ -66,15 +66,19 @@ early-synth: $(NETLIST)
 early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
-# The hand-off views of the final layout, the whole sign-off, then the project's own checks, which
-# run even where the command fails. The views come first, as sign-off compares the committed copies
-# with them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 1.1 and revision 1.2: the hand-off views of each final layout, the whole sign-off of
+# each, then the project's own checks, which run even where the command fails. The views come first,
+# as sign-off compares the committed copies with them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: kit synth final
+signoff: kit synth final eco-synth eco-final
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/acb_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) -k $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # continuous integration
@@ -85,6 +89,8 @@ ci: tools-check
 	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
 	$(MAKE) early
 	$(MAKE) floorplan-check slices-check
+	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j $(THREADS)
+	$(MAKE) eco-bench eco-route eco-equiv eco-slices-check
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR)
@@ -96,3 +102,6 @@ include tools/xcheck.mk
 # hand-off views, scan shift and threshold voltage share
 include tools/handoff.mk
 include tools/scan.mk
+
+# revision 1.2, the metal-only ECO on 1.1
+include eco/eco.mk

@@ -217,3 +217,98 @@ newest netlist equivalent to the RTL, with ``scan_en`` held low on a layout
 netlist. ``make scan-sim`` shifts through all twelve chains of the final
 layout in simulation, and ``make vt-share`` holds SLVT to 25% of the standard
 cells.
+
+Revision 1.2
+============
+
+Before the edit script of the metal-only revision 1.2 was written, its plan
+(*Silkworm-ACB revision 1.2: metal-only functional ECO*) was reviewed by a
+reviewer who had no part in it, against the requirements, the specification
+and the interface. The reviewer worked the cases in a simulation of the
+patched CSR block and evaluated the 1.1 netlist's cones with random and
+exhaustive vectors. Tests named ``saturate`` and ``csr`` are runs of the
+patched testbench, and ``make eco-*`` targets are the revision's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new enable term starts at counter flops clocked behind their own
+       clock gate and runs through the incrementer's 15-stage carry. With
+       the carry into bit 15, an AOI21 and the old OR2, START_ERRORS and
+       BEAT_ERRORS miss the clock gate's setup at SS (the routed trial read
+       -9.1 and -46.0 ps).
+     - serious
+     - Take the carry into bit 14 and AND bits 14 and 15 from their QN
+       outputs in a spare NOR2. The two counters with the least slack take
+       the nearest AOI21s.
+     - The ECO stage's report of every path through a new gate at SS and FF
+       (``6_final_eco_paths.rpt``), and sign-off's ``slack`` on the ECO
+       layout
+   * - E2
+     - The plan quoted hold slacks of ``axil_rdata[8]`` and ``[9]`` as setup,
+       left out the enables' clear paths and underestimated the new wires.
+     - moderate
+     - The plan's timing section gives each path kind, corner and the wire
+       lengths of the routed ECO.
+     - The same path report
+   * - E3
+     - Without a testbench patch every run of the patched bench fails on
+       the ID, and the bench's model of the counters still wraps.
+     - serious
+     - The testbench patch expects IDENT 0xACB002 and a model whose counters
+       stop at 0xFFFF; make fails if a patch is missing.
+     - ``make eco-bench``: all twelve runs. ``saturate`` fails on a patch
+       whose counters still wrap (a planted fault of the ECO sign-off)
+   * - E4
+     - One event at 0xFFFF and one clear miss the cases that break a
+       saturating counter: events in consecutive cycles across 0xFFFE,
+       0xFFFF, 0xFFFF, a reset at 0xFFFF, an event right after a clear, and
+       the sticky bit and ``irq`` at saturation.
+     - moderate
+     - ``saturate`` covers each counter through these cases, and the
+       changed lines get mutants of their own.
+     - ``saturate``; ``make eco-mutants``
+   * - E5
+     - *Silkworm-ACB interface* still gave IDENT 0xACB001 and wrapping
+       counters, and had no row for events or clears at 0xFFFF.
+     - moderate
+     - Its Registers section gives both revisions and how software tells
+       them apart, and *Where requests meet* has the saturated cases.
+     - The testbench patch, written from those rows
+   * - E6
+     - The plan named a gate that the stage's rule for choosing spares would
+       not take, and a net count that did not follow from the patch.
+     - minor
+     - The plan lists every spare cell and pin in the order the stage takes
+       them, and derives the bound of 26 rerouted nets.
+     - Sign-off's ``frozen`` and ``goals``: ``nets_rerouted`` read 26
+   * - E7
+     - The sign-off set-up of the ECO was incomplete.
+     - minor
+     - A configuration of its own with a ``[frozen]`` table and goals for
+       cells and nets. The frozen check passed without ``except``, since no
+       spare cell is added, moved or resized.
+     - Sign-off of the ECO configuration
+   * - E8
+     - The inverted drop event and the QN outputs of bits 14 and 15 are
+       also scan links, and rerouting them lengthens shift paths.
+     - minor
+     - Scan shift and the four-state reset simulation run on the ECO
+       netlist too, and the shift mode is timed on the ECO layout.
+     - ``make eco-scan-sim`` and ``make eco-xcheck``; sign-off's ``slack`` in
+       the shift mode
+
+The reviewer found no fault in these cases: events in four consecutive
+cycles from 0xFFFD, a clear alone and a clear with an event at 0xFFFF, an
+event right after a clear, each reset in mid-count and at 0xFFFF, scan shift
+at 0xFFFF (the test enable opens every gate and the flops take SI), a CSR read
+in the cycle a counter saturates (0xFFFE or 0xFFFF, as for any level), the
+netlist's carries and bits (compared on 32,768 vectors each), the ID select
+and the other read words (40,000 vectors), and hold at the clock gates.

@@ -235,8 +235,8 @@ All reset values are 0 except ID. Reserved bits read 0 and ignore writes.
 ======  ============  =======  ==========  ==========  =====================================
 Offset  Register      Bits     Field       Access      Meaning
 ======  ============  =======  ==========  ==========  =====================================
-0x000   ID            [31:8]   IDENT       RO          0xACB001
-0x000                 [7:0]    LANES       RO          LANES (0x28), so ID reads 0xACB00128
+0x000   ID            [31:8]   IDENT       RO          revision: 0xACB001 (1.1), 0xACB002 (1.2)
+0x000                 [7:0]    LANES       RO          LANES (0x28): 0xACB00128 or 0xACB00228
 0x004   CTRL          [0]      ARM         RW1S        reads ARMED, a 1 sets it
 0x008   STATUS        [0]      DONE        W1C         a layer was reported
 0x008                 [1]      OVERFLOW    W1C         a result was dropped
@@ -244,9 +244,9 @@ Offset  Register      Bits     Field       Access      Meaning
 0x008                 [3]      ARMED       RO          a descriptor is armed
 0x008                 [4]      BUSY        RO          a layer is taking beats
 0x00C   IRQ_ENABLE    [2:0]    ENABLE      RW          enables for DONE, OVERFLOW, ERROR
-0x010   DROP_COUNT    [15:0]   COUNT       RO, WC      dropped results, wraps
-0x014   START_ERRORS  [15:0]   COUNT       RO, WC      refused starts, wraps
-0x018   BEAT_ERRORS   [15:0]   COUNT       RO, WC      beats outside a layer, wraps
+0x010   DROP_COUNT    [15:0]   COUNT       RO, WC      dropped results
+0x014   START_ERRORS  [15:0]   COUNT       RO, WC      refused starts
+0x018   BEAT_ERRORS   [15:0]   COUNT       RO, WC      beats outside a layer
 0x020   LAYER_CFG     [1:0]    FOLD        RW          group size 1, 2, 4 (3 acts as 2)
 0x020                 [4]      MODE        RW          0 INT32, 1 INT8
 0x020                 [12:8]   SHIFT       RW          INT8 right shift, 0 to 31
@@ -267,7 +267,21 @@ RO fields ignore writes, and a write to ID answers OKAY. RW1S: a write of 1
 with WSTRB[0] set sets ARMED, and a write of 0 has no effect. W1C: a 1 written
 in a strobed byte clears the bit, and a 0 leaves it. WC: any write clears the
 whole counter, whatever its data and strobes. Counters count at
-the edge of their event and wrap at 16 bits.
+the edge of their event. In revision 1.1 they wrap from 0xFFFF to 0. In
+revision 1.2 they stop at 0xFFFF: an event that finds its counter at 0xFFFF
+leaves it there, so a read never mistakes 65,536 events for none. The sticky
+bits and ``irq`` take every event in both revisions, whatever the counter
+holds. A clear acts on a saturated counter as on any other: alone it gives
+0, and with an event in the strobe's first core cycle it gives 1.
+
+Software tells the revisions apart by IDENT:
+
+========  ==========  =========  ======================================
+Revision  IDENT       ID         Event counters
+========  ==========  =========  ======================================
+1.1       0xACB001    0xACB00128  wrap from 0xFFFF to 0
+1.2       0xACB002    0xACB00228  stop at 0xFFFF
+========  ==========  =========  ======================================
 
 ARMED lives in a core-domain flop. It is set by CTRL.ARM and cleared by an
 accepted start and by ``csr_rst_n``. When AW and W complete their handshakes
@@ -332,6 +346,15 @@ Where requests meet
    * - A clear and an event in the strobe's second core cycle
      - The clear acts first and the event then sets the bit or counts as
        usual.
+   * - An event while a counter reads 0xFFFF (revision 1.2)
+     - The counter stays at 0xFFFF and the sticky bit is set as usual. In
+       1.1 the counter wraps to 0.
+   * - A clear and an event in the strobe's first core cycle, counter at
+       0xFFFF (revision 1.2)
+     - The event wins over the clear, so the counter reads 1, as from any
+       other value.
+   * - A reset with a counter at 0xFFFF
+     - The counter reads 0 after the reset and counts from there.
    * - A start with eight unfinished layers and a ``layer_done`` report in
        the same cycle
      - The start is refused, because the reported layer counts until the end

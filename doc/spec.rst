@@ -326,7 +326,8 @@ low restores that allowance. A cycle with ``drain_valid`` low means the buffer
 is empty, and each ready-low cycle adds at most one result, so under the
 contract the buffer never has to hold a fifth result. A result that arrives
 while the buffer holds four and ``drain_ready`` is low is dropped, which sets
-the sticky OVERFLOW bit and advances DROP_COUNT.
+the sticky OVERFLOW bit and advances DROP_COUNT (which stops at 0xFFFF from
+revision 1.2).
 
 Registers
 =========

@@ -13,6 +13,7 @@ BANK_MASTER = "fakeregfile_128x64"
 BITS_PER_LANE = 32
 LANES_PER_BANK = 2
 SPARE_CELLS = ["INV", "NAND2", "NOR2", "AOI21", "AOI22", "AO22", "SDFH", "TIELO"]
+SPARE_OUTPUTS = {"Y", "QN", "L", "H"}
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 
@@ -59,7 +60,9 @@ def bus_boxes(layout, bus, first, count):
 
 
 def spare_groups(layout, notch):
-    """Origin, leg and cell counts of each spare group, from the instances named spare_gNN_*."""
+    """Origin, leg, free cells by kind and cells in use of each spare group, from the instances
+    named spare_gNN_*. A gate or flop is in use once its output is on a net; the tie cell, once its
+    net reaches a pin outside the group."""
     members = {}
     for name, component in layout.components.items():
         group = re.match(r"(spare_g\d+)_", name)
@@ -70,18 +73,37 @@ def spare_groups(layout, notch):
             raise SystemExit(f"placement-note: spare {name} is a {component['master']}")
         if component["x"] is None:
             raise SystemExit(f"placement-note: spare {name} is not placed")
-        members.setdefault(group.group(1), []).append((kind.group(1), component["x"], component["y"]))
+        members.setdefault(group.group(1), []).append((kind.group(1), component["x"], component["y"], name))
+    driven = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            if pin in SPARE_OUTPUTS and instance.startswith("spare_g"):
+                driven[instance] = net
     rows = []
     reach = [0.0, 0.0]
+    used_total = 0
     for group in sorted(members, key=lambda g: int(g[len("spare_g"):])):
-        x = min(cell[1] for cell in members[group])
-        y = min(cell[2] for cell in members[group])
-        reach[0] = max(reach[0], max(cell[1] for cell in members[group]) - x)
-        reach[1] = max(reach[1], max(cell[2] for cell in members[group]) - y)
+        cells = members[group]
+        x = min(cell[1] for cell in cells)
+        y = min(cell[2] for cell in cells)
+        reach[0] = max(reach[0], max(cell[1] for cell in cells) - x)
+        reach[1] = max(reach[1], max(cell[2] for cell in cells) - y)
         leg = "south" if x >= notch[0] else "west"
-        counts = [sum(1 for cell in members[group] if cell[0] == kind) for kind in SPARE_CELLS]
-        rows.append([f"``{group}``", leg, f"({x:.3f}, {y:.3f})"] + [str(n) for n in counts])
-    return rows, reach
+        used = []
+        for kind, _, _, name in sorted(cells, key=lambda cell: cell[3]):
+            net = driven.get(name)
+            if kind == "TIELO":
+                outside = [f"{i}/{p}" for i, p in layout.nets.get(net, []) if not i.startswith(group + "_")]
+                if outside:
+                    used.append(f"``{name[len(group) + 1:]}`` ({', '.join(outside)})")
+            elif net is not None:
+                used.append(f"``{name[len(group) + 1:]}`` ({net})")
+                used_total += 1
+        counts = [sum(1 for cell in cells if cell[0] == kind and (kind == "TIELO" or cell[3] not in driven))
+                  for kind in SPARE_CELLS]
+        rows.append([f"``{group}``", leg, f"({x:.3f}, {y:.3f})"] + [str(n) for n in counts]
+                    + [", ".join(used) if used else "none"])
+    return rows, reach, used_total
 
 
 def main():
@@ -173,18 +195,24 @@ def write_note(out, args, die, notch, lanes, rows, group_rows, spares):
     out.write("Other ports\n-----------\n\n")
     table(out, ["Ports", "Edge", "Span"], group_rows)
 
-    spare_rows, reach = spares
+    spare_rows, reach, used_total = spares
     if not spare_rows:
         return
-    total = sum(int(count) for row in spare_rows for count in row[3:])
+    total = sum(int(count) for row in spare_rows for count in row[3:-1]) + used_total
     out.write("Spare cells\n-----------\n\n")
     out.write(
         f"The layout holds {total} spare cells in {len(spare_rows)} groups. A group's origin is the lowest x and "
         f"the lowest y of its cells' origins, which lie at most {reach[0]:.3f} um east and {reach[1]:.3f} um north "
-        f"of it. Every input of a group is tied to the group's TIELO cell through the net ``spare_gNN_tie``, and "
-        f"every output is open. AO22 serves as the 2-input mux, with one of the group's inverters giving the "
+        f"of it. Every input of a free cell is tied to the group's TIELO cell through the net ``spare_gNN_tie``, "
+        f"and its output is open. AO22 serves as the 2-input mux, with one of the group's inverters giving the "
         f"inverted select. The SDFH flops are clocked by ``clk`` and sit on no scan chain.\n\n")
-    table(out, ["Group", "Leg", "Origin"] + SPARE_CELLS, spare_rows)
+    if used_total:
+        out.write(f"A fix in metal has taken {used_total} of them. The table counts the free cells of each kind, "
+                  f"and names the cells in use with the nets that they drive, and any pin outside the group "
+                  f"that a group's tie cell now holds low.\n\n")
+    else:
+        out.write("No spare cell is in use. The table counts the free cells of each kind.\n\n")
+    table(out, ["Group", "Leg", "Origin"] + SPARE_CELLS + ["In use"], spare_rows)
 
 
 if __name__ == "__main__":
