@@ -161,3 +161,11 @@ ECO_CHECKS := eco-bench eco-mutants eco-equiv eco-xcheck eco-scan-sim eco-views-
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)
+
+# Mutants of the ECO's changed lines in the CSR block: the saturate or csr run must fail on each.
+.PHONY: eco-mutants
+eco-mutants: SIM_THREADS := 4
+eco-mutants: $(ECO_SRC)/applied $(ECO_BENCH)/plusargs.txt
+	$(PYTHON) tests/eco1_mutants.py --sources-dir $(ECO_SRC) --design $(ECO_JSON) \
+	  --plusargs-file $(ECO_BENCH)/plusargs.txt --work $(ECO_DIR)/mutants --tests saturate csr \
+	  --verilator-cmd '$(SIM_VERILATOR_CMD)' --run-args '+period_ns=$(BENCH_PERIOD) $(SIM_VERILATOR_RUN_ARGS)'

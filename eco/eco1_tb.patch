@@ -17,7 +17,16 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    function automatic void update_status(longint n, bit start_accepted);
      bit arm_set;
      bit [2:0] status_clear;
-@@ -630,9 +637,9 @@
+@@ -614,6 +621,8 @@
+       status_unknown = '0;
+       counter_unknown = '0;
+       actions.delete();
++      ambiguous_status = '0;
++      ambiguous_counter = '0;
+       return;
+     end
+     if (arm_set)
+@@ -630,9 +639,9 @@
      st_done = (st_done && !status_clear[0]) || event_done;
      st_overflow = (st_overflow && !status_clear[1]) || event_drop;
      st_error = (st_error && !status_clear[2]) || event_start_refused || event_beat_refused;
@@ -30,7 +39,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    endfunction
  
    // Core cycle
-@@ -724,6 +731,20 @@
+@@ -724,6 +733,20 @@
      end else begin
        start_accepted = take_inputs(n);
        update_completion(n);
@@ -51,7 +60,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
      end
      core_reset_previous = reset_edge;
  
-@@ -734,7 +755,7 @@
+@@ -734,7 +757,7 @@
  
    function automatic logic [31:0] csr_register(logic [11:0] address);
      case ({address[11:2], 2'b00})
@@ -60,7 +69,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
        REG_IRQ_ENABLE: return irq_enable;
        REG_LAYER_CFG: return shadow_cfg;
        REG_LAYER_BEATS: return shadow_beats;
-@@ -1609,6 +1630,12 @@
+@@ -1609,6 +1632,12 @@
      test_finished = 1'b1;
    end
  
@@ -73,7 +82,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    // Run control
  
    longint watchdog_cycles = 60000;
-@@ -1637,7 +1664,7 @@
+@@ -1637,7 +1666,7 @@
  
      // the testbench sets no parameter of the design, so it learns the lane count
      csr_read(REG_ID, id_value);
@@ -82,7 +91,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
          id_value[1:0] != 2'b0)
        fail($sformatf("ID reads %h, no lane count between 4 and %0d", id_value, LANES));
      else
-@@ -1654,6 +1681,7 @@
+@@ -1654,6 +1683,7 @@
        "resets": test_index = 7;
        "model": test_index = 8;
        "random": test_index = 9;
@@ -136,7 +145,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    foreach (descriptor[k])
      csr_check(descriptor[k]);
  
-@@ -718,10 +721,173 @@
+@@ -718,10 +721,274 @@
    csr_check(REG_LAYER_BEATS);
    check_all_registers();
  
@@ -147,11 +156,13 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
  
 +// Saturating event counters
 +
-+// A clear of a counter with its event in the clear's first core cycle. The
-+// design counts a refused start or beat, and a drop, at the end of the cycle
-+// after the one the model books it in, so the model books the event in the
-+// cycle before the clear acts.
-+task automatic clear_with_event(logic [11:0] address, bit drop, logic [WIDTH-1:0] data);
++// A clear of a counter with its event in the clear's first core cycle, or in
++// its second when late is set. The design counts a refused start or beat, and
++// a drop, at the end of the cycle after the one the model books it in, so the
++// model books a first-cycle event in the cycle before the clear acts and a
++// second-cycle event in the clear's own cycle. A drop comes with a refused
++// start, eight cycles ahead of it.
++task automatic clear_with_event(logic [11:0] address, bit drop, bit late, logic [WIDTH-1:0] data);
 +  longint booked;
 +  int lead;
 +  int write_at;
@@ -159,7 +170,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  int count;
 +  lead = drop ? ARRIVE_DELAY : 0;
 +  write_at = 0;
-+  present_at = write_handshake_delay + strobe_offset - lead;
++  present_at = write_handshake_delay + strobe_offset - lead + int'(late);
 +  while (present_at < 0) begin
 +    write_at += 2;
 +    present_at += 2;
@@ -172,7 +183,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +      post_write(address, 32'h0);
 +    if (t == present_at) begin
 +      booked = cycle + lead;
-+      manual_cycle(1'b1, drop, drop, 2'd0, data, !drop);
++      manual_cycle(1'b1, drop, drop, 2'd0, data, 1'b1);
 +    end else begin
 +      core_drive_point();
 +    end
@@ -182,18 +193,60 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  wait_cycles(lead + 4);
 +  if (drop)
 +    booked = last_drop_cycle;
-+  require(write_hs_count == count + 1 && booked == write_hs_cycle + strobe_offset,
++  require(write_hs_count == count + 1 && booked == write_hs_cycle + strobe_offset + int'(late),
 +          $sformatf("clear of %h acts in cycle %0d, but its event was booked in cycle %0d", address,
 +                    write_hs_cycle + 1 + strobe_offset, booked));
++endtask
++
++// Reads beside a stream of events, each with its handshake in the cycle that
++// books a counter's 65,536th event or in the next. The read returns the count
++// of the events booked up to its handshake, so it must find 0xFFFF, where a
++// counter that wraps gives 0 or 1. The read is issued read_handshake_delay
++// cycles ahead, as measured at the start of the test.
++int read_handshake_delay = 0;
++logic [11:0] wrap_read_address[$];
++longint wrap_read_cycle[$];
++int wrap_reads_queued = 0;
++
++task automatic queue_wrap_read(logic [11:0] address, longint target);
++  wrap_read_address.push_back(address);
++  wrap_read_cycle.push_back(target);
++  wrap_reads_queued++;
++endtask
++
++initial begin
++  logic [31:0] value;
++  logic [11:0] address;
++  longint target;
++  forever begin
++    wait (wrap_reads_queued > 0);
++    core_drive_point();
++    if (csr_clk !== 1'b1 || cycle + read_handshake_delay < wrap_read_cycle[0])
++      continue;
++    address = wrap_read_address.pop_front();
++    target = wrap_read_cycle.pop_front();
++    csr_read(address, value);
++    require(value === 32'h0000_FFFF && read_hs_cycle >= target && read_hs_cycle <= target + 1,
++            $sformatf("read of %h taken in cycle %0d returned %h, expected ffff from cycle %0d or %0d", address,
++                      read_hs_cycle, value, target, target + 1));
++    wrap_reads_queued--;
++  end
++end
++
++task automatic wait_wrap_reads();
++  while (wrap_reads_queued > 0)
++    core_drive_point();
 +endtask
 +
 +task automatic test_saturate();
 +  logic [31:0] value;
 +  longint base;
++  longint first;
++  int beats;
 +  job work;
 +  logic [WIDTH-1:0] data;
 +
-+  // The two walks of 65,535 events take about 132,000 cycles.
++  // The two walks of 65,538 events take about 132,000 cycles.
 +  watchdog_cycles += 140000;
 +  ready_mode = READY_HIGH;
 +
@@ -206,15 +259,25 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  base = cycle;
 +  csr_write(REG_IRQ_ENABLE, 32'h4);
 +  write_handshake_delay = int'(write_hs_cycle - base);
++  csr_drive_point();
++  base = cycle;
++  csr_check(REG_IRQ_ENABLE);
++  read_handshake_delay = int'(read_hs_cycle - base);
 +  require(!armed && !armed_unknown && active == null, "saturation: ARMED set or a layer open");
 +
-+  // START_ERRORS and BEAT_ERRORS to 0xFFFF, a refused start and a beat outside a layer in every cycle
++  // START_ERRORS and BEAT_ERRORS to 0xFFFF and three events past it: a
++  // refused start in every cycle, and a beat outside a layer in every cycle
++  // but the first 16, so that each counter can be read as it would wrap
 +  core_drive_point();
-+  repeat (65535)
-+    manual_cycle(1'b1, 1'b0, 1'b0, 2'd0, '0, 1'b1);
++  first = cycle;
++  queue_wrap_read(REG_START_ERR, first + 65535);
++  queue_wrap_read(REG_BEAT_ERR, first + 16 + 65535);
++  for (int k = 0; k < 16 + 65538; k++)
++    manual_cycle(k >= 16, 1'b0, 1'b0, 2'd0, '0, 1'b1);
++  wait_wrap_reads();
 +  wait_cycles(4);
-+  check_counter(REG_START_ERR, "START_ERRORS", 65535);
-+  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65535);
++  check_counter(REG_START_ERR, "START_ERRORS", 16 + 65538);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65538);
 +
 +  // one more event keeps 0xFFFF and sets ERROR again
 +  csr_write(REG_STATUS, 32'h4);
@@ -229,17 +292,25 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  require(value[2] === 1'b1 && irq === 1'b1, "an event at 0xFFFF did not set ERROR and irq");
 +
 +  // Each clear comes with a start and a beat, so the other counter counts on.
-+  // The first two clears find 0xFFFF, the next two a low count.
-+  clear_with_event(REG_START_ERR, 1'b0, '0);
++  // START_ERRORS is cleared from 0xFFFF with its event in the clear's first
++  // core cycle, BEAT_ERRORS with its event in the second, where the clear
++  // acts first and the event counts from 0. The next two clears find a low
++  // count.
++  clear_with_event(REG_START_ERR, 1'b0, 1'b0, '0);
 +  check_counter(REG_START_ERR, "START_ERRORS", 1);
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65537);
-+  clear_with_event(REG_BEAT_ERR, 1'b0, '0);
++  clear_with_event(REG_BEAT_ERR, 1'b0, 1'b1, '0);
 +  check_counter(REG_START_ERR, "START_ERRORS", 2);
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 1);
-+  clear_with_event(REG_START_ERR, 1'b0, '0);
-+  check_counter(REG_START_ERR, "START_ERRORS", 1);
++  core_drive_point();
++  manual_cycle(1'b1, 1'b0, 1'b0, 2'd0, '0, 1'b1);
++  wait_cycles(4);
++  check_counter(REG_START_ERR, "START_ERRORS", 3);
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 2);
-+  clear_with_event(REG_BEAT_ERR, 1'b0, '0);
++  clear_with_event(REG_START_ERR, 1'b0, 1'b0, '0);
++  check_counter(REG_START_ERR, "START_ERRORS", 1);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 3);
++  clear_with_event(REG_BEAT_ERR, 1'b0, 1'b0, '0);
 +  check_counter(REG_START_ERR, "START_ERRORS", 2);
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 1);
 +
@@ -256,51 +327,90 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 1);
 +  check_all_registers();
 +
-+  // DROP_COUNT to 0xFFFF: one long layer of single-beat results against a
-+  // full buffer, so that every beat after the first four drops its result.
-+  // The five beats after the walk are for the steps below it.
++  // DROP_COUNT to 0xFFFF and three drops past it: one long layer of
++  // single-beat results against a full buffer, so that every beat after the
++  // first four drops its result. Every beat comes with a refused start, which
++  // takes START_ERRORS past 0xFFFF twelve cycles ahead of DROP_COUNT. The 25
++  // beats after the walk are for the steps below it.
 +  clear_status_and_counters();
 +  csr_write(REG_IRQ_ENABLE, 32'h2);
++  beats = BUFFER_DEPTH + 65538;
 +  work = new(0, 0, 0, 1, 1, 1, 0, 0, 0, 45);
-+  work.beats_m1 = 32'(BUFFER_DEPTH + 65535 + 5 - 1);
++  work.beats_m1 = 32'(beats + 25 - 1);
 +  program_layer(work);
 +  data = traffic::random_beat(0);
 +  ready_mode = READY_MANUAL;
 +  drain_ready = 1'b0;
 +  core_drive_point();
 +  manual_cycle(1'b0, 1'b0, 1'b0, 2'd0, '0, 1'b1);
-+  repeat (BUFFER_DEPTH + 65535)
-+    manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b0);
++  first = cycle;
++  queue_wrap_read(REG_START_ERR, first + 65535);
++  queue_wrap_read(REG_DROP_COUNT, first + BUFFER_DEPTH + 65535 + ARRIVE_DELAY);
++  repeat (beats)
++    manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
++  wait_wrap_reads();
 +  wait_cycles(ARRIVE_DELAY + 4);
-+  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65535);
++  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65538);
++  check_counter(REG_START_ERR, "START_ERRORS", beats);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 0);
 +
 +  // one more drop keeps 0xFFFF and sets OVERFLOW again
 +  csr_write(REG_STATUS, 32'h2);
 +  wait_cycles(8);
 +  require(!st_overflow && irq === 1'b0, "OVERFLOW or irq still set after the clear");
 +  core_drive_point();
-+  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b0);
++  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
 +  wait_cycles(ARRIVE_DELAY + 4);
-+  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65536);
++  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65539);
 +  csr_read(REG_STATUS, value);
 +  require(value[1] === 1'b1 && irq === 1'b1, "a drop at 0xFFFF did not set OVERFLOW and irq");
 +
-+  // clears with a drop from 0xFFFF and from a low count, a clear alone, and a drop after each
-+  clear_with_event(REG_DROP_COUNT, 1'b1, data);
++  // clears with a drop from 0xFFFF and from a low count, a clear alone, and a
++  // drop after each, while START_ERRORS stays at 0xFFFF
++  clear_with_event(REG_DROP_COUNT, 1'b1, 1'b0, data);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 1);
 +  core_drive_point();
-+  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b0);
++  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
 +  wait_cycles(ARRIVE_DELAY + 4);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 2);
-+  clear_with_event(REG_DROP_COUNT, 1'b1, data);
++  clear_with_event(REG_DROP_COUNT, 1'b1, 1'b0, data);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 1);
 +  csr_write(REG_DROP_COUNT, 32'h0);
 +  wait_cycles(4);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 0);
 +  core_drive_point();
-+  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b0);
++  manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
 +  wait_cycles(ARRIVE_DELAY + 4);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 1);
++  check_counter(REG_START_ERR, "START_ERRORS", 65536);
++
++  // CSR reset of minimum length in cycles 12 to 15 of 18, with START_ERRORS
++  // at 0xFFFF. A drop comes in every cycle, and a refused start in cycles 9
++  // to 15, so that the last start lands on the reset's last core edge and
++  // START_ERRORS reads 0 afterwards. The drops of beats 4 to 7 land in the
++  // reset, and DROP_COUNT counts the ten after them from 0.
++  if (csr_clk == 1'b0)
++    core_drive_point();
++  for (int t = 0; t < 18; t++) begin
++    if (t == 12)
++      csr_rst_n = 1'b0;
++    if (t == 16)
++      csr_rst_n = 1'b1;
++    manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, t >= 9 && t <= 15);
++  end
++  wait_cycles(ARRIVE_DELAY + 4);
++  check_counter(REG_START_ERR, "START_ERRORS", 0);
++  check_counter(REG_DROP_COUNT, "DROP_COUNT", 10);
++  check_all_registers();
++
++  // both count on from there
++  for (int k = 1; k <= 2; k++) begin
++    core_drive_point();
++    manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
++    wait_cycles(ARRIVE_DELAY + 4);
++    check_counter(REG_START_ERR, "START_ERRORS", k);
++    check_counter(REG_DROP_COUNT, "DROP_COUNT", 10 + k);
++  end
 +  require(active == null, "saturation: the long layer did not take all its beats");
 +  drain_ready = 1'b1;
 +  ready_mode = READY_HIGH;
