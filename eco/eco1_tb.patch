@@ -145,7 +145,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    foreach (descriptor[k])
      csr_check(descriptor[k]);
  
-@@ -718,10 +721,274 @@
+@@ -718,10 +721,305 @@
    csr_check(REG_LAYER_BEATS);
    check_all_registers();
  
@@ -246,8 +246,8 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  job work;
 +  logic [WIDTH-1:0] data;
 +
-+  // The two walks of 65,538 events take about 132,000 cycles.
-+  watchdog_cycles += 140000;
++  // The four walks of about 65,536 events take about 263,000 cycles.
++  watchdog_cycles += 275000;
 +  ready_mode = READY_HIGH;
 +
 +  csr_read(REG_ID, value);
@@ -327,16 +327,28 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 1);
 +  check_all_registers();
 +
++  // BEAT_ERRORS back to 0xFFFF for the CSR reset at the end, which must find
++  // every counter saturated. It stays there through the long layer below,
++  // whose beats are all taken.
++  core_drive_point();
++  repeat (65535)
++    manual_cycle(1'b1, 1'b0, 1'b0, 2'd0, '0, 1'b0);
++  wait_cycles(4);
++  check_counter(REG_START_ERR, "START_ERRORS", 1);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65536);
++
 +  // DROP_COUNT to 0xFFFF and three drops past it: one long layer of
 +  // single-beat results against a full buffer, so that every beat after the
 +  // first four drops its result. Every beat comes with a refused start, which
-+  // takes START_ERRORS past 0xFFFF twelve cycles ahead of DROP_COUNT. The 25
-+  // beats after the walk are for the steps below it.
-+  clear_status_and_counters();
++  // takes START_ERRORS past 0xFFFF twelve cycles ahead of DROP_COUNT. The
++  // 65,535 beats of a second walk and 25 more are for the steps below it.
++  csr_write(REG_STATUS, 32'h7);
++  csr_write(REG_DROP_COUNT, 32'h0);
++  csr_write(REG_START_ERR, 32'h0);
 +  csr_write(REG_IRQ_ENABLE, 32'h2);
 +  beats = BUFFER_DEPTH + 65538;
 +  work = new(0, 0, 0, 1, 1, 1, 0, 0, 0, 45);
-+  work.beats_m1 = 32'(beats + 25 - 1);
++  work.beats_m1 = 32'(beats + 65535 + 25 - 1);
 +  program_layer(work);
 +  data = traffic::random_beat(0);
 +  ready_mode = READY_MANUAL;
@@ -352,7 +364,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  wait_cycles(ARRIVE_DELAY + 4);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65538);
 +  check_counter(REG_START_ERR, "START_ERRORS", beats);
-+  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 0);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65536);
 +
 +  // one more drop keeps 0xFFFF and sets OVERFLOW again
 +  csr_write(REG_STATUS, 32'h2);
@@ -384,11 +396,22 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 1);
 +  check_counter(REG_START_ERR, "START_ERRORS", 65536);
 +
-+  // CSR reset of minimum length in cycles 12 to 15 of 18, with START_ERRORS
-+  // at 0xFFFF. A drop comes in every cycle, and a refused start in cycles 9
++  // DROP_COUNT back to 0xFFFF in a second walk of the layer
++  core_drive_point();
++  repeat (65535)
++    manual_cycle(1'b1, 1'b1, 1'b1, 2'd0, data, 1'b1);
++  wait_cycles(ARRIVE_DELAY + 4);
++  check_counter(REG_DROP_COUNT, "DROP_COUNT", 65536);
++  check_counter(REG_START_ERR, "START_ERRORS", 65536);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 65536);
++
++  // CSR reset of minimum length in cycles 12 to 15 of 18, with all three
++  // counters at 0xFFFF, where a reset that waits for the event gate would
++  // leave them. A drop comes in every cycle, and a refused start in cycles 9
 +  // to 15, so that the last start lands on the reset's last core edge and
-+  // START_ERRORS reads 0 afterwards. The drops of beats 4 to 7 land in the
-+  // reset, and DROP_COUNT counts the ten after them from 0.
++  // START_ERRORS reads 0 afterwards. The drops of beats 0 to 3 land at
++  // 0xFFFF, those of beats 4 to 7 in the reset, and DROP_COUNT counts the ten
++  // after them from 0.
 +  if (csr_clk == 1'b0)
 +    core_drive_point();
 +  for (int t = 0; t < 18; t++) begin
@@ -401,6 +424,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  wait_cycles(ARRIVE_DELAY + 4);
 +  check_counter(REG_START_ERR, "START_ERRORS", 0);
 +  check_counter(REG_DROP_COUNT, "DROP_COUNT", 10);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 0);
 +  check_all_registers();
 +
 +  // both count on from there
@@ -415,6 +439,13 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 +  drain_ready = 1'b1;
 +  ready_mode = READY_HIGH;
 +  wait_model_quiet(200);
++
++  // and BEAT_ERRORS, with a beat outside a layer
++  core_drive_point();
++  manual_cycle(1'b1, 1'b0, 1'b0, 2'd0, '0, 1'b0);
++  wait_cycles(4);
++  check_counter(REG_BEAT_ERR, "BEAT_ERRORS", 1);
++  check_counter(REG_START_ERR, "START_ERRORS", 2);
 +  check_all_registers();
 +endtask
 +

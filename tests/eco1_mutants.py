@@ -32,6 +32,7 @@ def enable_mutants(counter, event, clear, count):
         "no_invert": f"({event} & &{count}) | {clear} | {reset}",
         "clear_gated": f"(({event} | {clear}) & ~&{count}) | {reset}",
         "stops_at_fffe": f"({event} & ({count} != 16'hFFFE)) | {clear} | {reset}",
+        "reset_blocked": f"(({event} | {reset}) & ~&{count}) | {clear}",
     }
     return [(f"{counter}_{kind}", original, text) for kind, text in variants.items()]
 
