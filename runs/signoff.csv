@@ -15,3 +15,19 @@ acb,setup_slack_ns,0.01837
 acb,synth_cells,58190
 acb,timed_endpoints,89502
 acb,wire_length_um,735453
+acb_eco1,bench_cycles,3485
+acb_eco1,bench_done_latency_cycles,7
+acb_eco1,bench_lane_rate,1
+acb_eco1,bench_latency_cycles,8
+acb_eco1,cell_area_um2,12311.3
+acb_eco1,core_area_um2,35990.4
+acb_eco1,die_area_um2,36846.6
+acb_eco1,excepted_endpoints,0
+acb_eco1,exceptions,2
+acb_eco1,hold_slack_ns,0.005493
+acb_eco1,period_ns,0.666667
+acb_eco1,power_mw,110.319
+acb_eco1,setup_slack_ns,0.01837
+acb_eco1,synth_cells,58169
+acb_eco1,timed_endpoints,89502
+acb_eco1,wire_length_um,735780
