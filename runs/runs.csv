@@ -39,3 +39,6 @@ p40-31,2026-12-26,5dcc49d-dirty,40,final,14.7,0.0,7.0,0,6928,0,35990.4,68029,inp
 p40-32,2026-12-26,5dcc49d-dirty,40,final,14.6,0.0,7.0,0,6916,0,35990.4,68085,bank clock pins 6 ps more hold uncertainty on routed wires; 1882 hold cells; 15419 cells to RVT; sign-off slack and electrical pass (setup 18.4 ps and hold 5.9 ps); clock pins 48.7 ps at TT in the flow; layout of release 1.1
 so-6,2026-12-26,d96f701,40,signoff,14.1,0.0,5.0,0,8767,0,35990.4,67980,release run of 1.1 on p40-23 from a fresh clone beside the locked limits; SIGNOFF FAIL: clocks (2 clock pins at 63.0 ps against 60 ps at TT); 30 checks pass; port skew 14.3 ps; drop 1.41%/1.49%; 111.5 mW
 so-7,2026-12-26,aa42bf3,40,signoff,18.4,0.0,5.9,0,6916,0,35990.4,68085,release run of 1.1 on p40-32 from a fresh clone beside the locked limits; SIGNOFF PASS (31 checks; lock 3/3; record 18/18); clock pins 47.3 ps at TT; port skew 13.5 ps; drop 1.34%/1.24%; 110.3 mW
+e1-1,2026-12-26,816cec4-dirty,40,final,-46.0,-55.1,6.9,0,,0,35990.4,68085,ECO stage on p40-32 with the incrementer's carry into bit 15: clock-gate enables of BEAT_ERRORS and START_ERRORS miss setup (-46.0 and -9.1 ps); not signed off
+e1-2,2026-12-26,816cec4,40,final,13.4,0.0,7.1,0,,0,35990.4,68085,ECO stage with the carry into bit 14 and a NOR2 of bits 14 and 15: 9 spare cells and one tie rewired; 26 nets routed alone in 11 s with 0 violations; worst new path 16.7 ps (START_ERRORS enable); layout of release 1.2
+so-8,2026-12-26,816cec4,40,signoff,18.4,0.0,5.5,0,,0,35990.4,68085,first whole sign-off of 1.2 on e1-2 with --record; SIGNOFF PASS (31 checks); 26 nets rerouted; no cell added or moved; clock pins 48.8 ps at TT; drop 1.34%/1.24%; 110.3 mW

@@ -71,3 +71,8 @@ log figure, 7,542 edges.
 
 The reports of these runs are gone, so their ``congested_gcells`` is empty: p32-1, p40-1 to p40-5,
 p40-14 to p40-22, p40-25, p40-26 and so-1 to so-3.
+
+The rows e1-N are ECO stages of revision 1.2 on layout p40-32, and so-8 and later sign off 1.2.
+The ECO routes only its own nets, in a session of its own, and leaves 1.1's global routing and
+its congestion report as they are, so these rows leave ``congested_gcells`` empty; 1.1's 6,916
+gcells stand for them.
