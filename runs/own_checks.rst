@@ -60,6 +60,25 @@ folder and are not kept.
      - the abstract, the OVERLAP layer and a small top placed round the block
      - one pin moved inside the L; an OVERLAP shape over the whole box (``make outline-test-fails``)
      - ``pin off the L's edges: psum_valid``; ``OVERLAP shapes cover 9143.41 um2 outside the L``
+   * - ``eco-masks``
+     - 1.1's and 1.2's GDS, layer by layer
+     - 1.2's GDS with one flop moved by a site (``make eco-masks-fails``)
+     - ``GDS-DIFF FAIL: base layers differ``, naming well, fin, gate, gate cut, active, implants,
+       LIG, LISD, threshold and boundary layers, exit 1
+   * - ``eco-mutants``
+     - the patched RTL and the patched testbench
+     - 23 mutants of the changed lines
+     - each fails ``csr`` or ``saturate``; the unchanged copy passes first
+   * - ECO testbench patch
+     - the patched RTL
+     - counters that still wrap (``tests/faults/eco1_counter_wraps.patch``, a fault of the ECO
+       sign-off); the old IDENT
+     - ``saturate`` fails (``read of 014 returned 00000001, expected 0000ffff``); every run fails on
+       the ID
+   * - ``congestion_count.py``
+     - the global router's congestion report
+     - a report with one field cut; a missing report; a marker cut short
+     - ``cannot read``, ``cannot read ... No such file``, ``the last marker is cut short``, exit 1
    * - testbench
      - the RTL
      - the STATUS clear acting in both core cycles; S5 or S7 forwarding disabled
