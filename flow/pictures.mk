@@ -32,3 +32,9 @@ runs/congestion.png: $(PICTURE_DIR)/congestion_small.png
 unit-picture: runs/units.png
 
 congestion-picture: runs/congestion.png
+
+# ECO close-up
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) flow/eco_picture.py --old $(PNR_DIR)/6_final.gds --new $(ECO_PNR_DIR)/6_final.gds \
+	  --cells $(ECO_PNR_DIR)/eco_cells.txt --colors 64 --out runs/eco1.png
