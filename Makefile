@@ -89,6 +89,7 @@ ci: tools-check
 	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
 	$(MAKE) early
 	$(MAKE) floorplan-check slices-check
+	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j $(THREADS)
 	$(MAKE) eco-bench eco-route eco-equiv eco-slices-check
 
