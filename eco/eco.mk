@@ -133,8 +133,9 @@ eco-scan-sim: eco-route
 eco-views-check: eco-handoff
 	$(MAKE) views-check views-check-fails $(ECO_HANDOFF)
 
+# The outline is 1.1's floorplan's, which the ECO keeps.
 eco-outline-test: eco-handoff
-	$(MAKE) outline-test outline-test-fails $(ECO_HANDOFF)
+	$(MAKE) outline-test outline-test-fails $(ECO_HANDOFF) BLOCK_OUTLINE=$(PNR_DIR)/outline.txt
 
 eco-vt-share: eco-handoff
 	$(MAKE) vt-share $(ECO_HANDOFF)
