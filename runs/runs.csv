@@ -42,3 +42,4 @@ so-7,2026-12-26,aa42bf3,40,signoff,18.4,0.0,5.9,0,6916,0,35990.4,68085,release r
 e1-1,2026-12-26,816cec4-dirty,40,final,-46.0,-55.1,6.9,0,,0,35990.4,68085,ECO stage on p40-32 with the incrementer's carry into bit 15: clock-gate enables of BEAT_ERRORS and START_ERRORS miss setup (-46.0 and -9.1 ps); not signed off
 e1-2,2026-12-26,816cec4,40,final,13.4,0.0,7.1,0,,0,35990.4,68085,ECO stage with the carry into bit 14 and a NOR2 of bits 14 and 15: 9 spare cells and one tie rewired; 26 nets routed alone in 11 s with 0 violations; worst new path 16.7 ps (START_ERRORS enable); layout of release 1.2
 so-8,2026-12-26,816cec4,40,signoff,18.4,0.0,5.5,0,,0,35990.4,68085,first whole sign-off of 1.2 on e1-2 with --record; SIGNOFF PASS (31 checks); 26 nets rerouted; no cell added or moved; clock pins 48.8 ps at TT; drop 1.34%/1.24%; 110.3 mW
+so-9,2026-12-26,ff98795,40,signoff,18.4,0.0,5.5,0,,0,35990.4,68085,release run of 1.2 with 1.1 from a fresh clone beside the locked limits; SIGNOFF PASS acb_eco1 (32 checks; frozen 5/5; 26 nets rerouted; faults 6/6; record 18/18) and acb (31 checks); figures equal to so-8 and so-7
