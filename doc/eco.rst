@@ -97,22 +97,64 @@ The patch onto spare cells
 *Silkworm-ACB specification*, section Spare cells, says how a gate is taken.
 Nine gates and one tie, in the order the ECO stage takes them:
 
-=========================  ======  ===================  ==================================================  ====================
-New net                    Kind    Spare cell           Inputs                                              Load
-=========================  ======  ===================  ==================================================  ====================
-``eco1_beat_event``        AOI21   ``spare_g04_aoi21_0``  A1 ``_024855_``, A2 ``eco1_beat_top``,              ``_062799_`` pin B
-                                                        B ``eco1_beat_event_n``
-``eco1_beat_top``          NOR2    ``spare_g04_nor2_0``   A ``_000388_``, B ``_000389_``                      the AOI21
-``eco1_beat_event_n``      INV     ``spare_g04_inv_0``    A ``_023809_``                                      the AOI21
-``eco1_start_event``       AOI21   ``spare_g04_aoi21_1``  A1 ``_024987_``, A2 ``eco1_start_top``,             ``_062805_`` pin B
-                                                        B ``eco1_start_event_n``
-``eco1_start_top``         NOR2    ``spare_g04_nor2_1``   A ``_000420_``, B ``_000421_``                      the AOI21
-``eco1_start_event_n``     INV     ``spare_g04_inv_1``    A ``_023814_``                                      the AOI21
-``eco1_drop_event``        AOI21   ``spare_g25_aoi21_0``  A1 ``_024898_``, A2 ``eco1_drop_top``, B ``_020628_``  ``_062802_`` pin A
-``eco1_drop_top``          NOR2    ``spare_g25_nor2_0``   A ``_000404_``, B ``_000405_``                      the AOI21
-``eco1_id_bit9``           AO22    ``spare_g04_ao22_0``   A1 = A2 = ``_024707_``, B1 = B2 = ``_024579_``      ``hold9926`` pin A
-``spare_g25_tie``          tie     ``spare_g25_tielo``                                                      ``_063665_`` pin D
-=========================  ======  ===================  ==================================================  ====================
+.. list-table::
+   :header-rows: 1
+
+   * - New net
+     - Kind
+     - Spare cell
+     - Inputs
+     - Load
+   * - ``eco1_beat_event``
+     - AOI21
+     - ``spare_g04_aoi21_0``
+     - A1 ``_024855_``, A2 ``eco1_beat_top``, B ``eco1_beat_event_n``
+     - ``_062799_`` pin B
+   * - ``eco1_beat_top``
+     - NOR2
+     - ``spare_g04_nor2_0``
+     - A ``_000388_``, B ``_000389_``
+     - the AOI21
+   * - ``eco1_beat_event_n``
+     - INV
+     - ``spare_g04_inv_0``
+     - A ``_023809_``
+     - the AOI21
+   * - ``eco1_start_event``
+     - AOI21
+     - ``spare_g04_aoi21_1``
+     - A1 ``_024987_``, A2 ``eco1_start_top``, B ``eco1_start_event_n``
+     - ``_062805_`` pin B
+   * - ``eco1_start_top``
+     - NOR2
+     - ``spare_g04_nor2_1``
+     - A ``_000420_``, B ``_000421_``
+     - the AOI21
+   * - ``eco1_start_event_n``
+     - INV
+     - ``spare_g04_inv_1``
+     - A ``_023814_``
+     - the AOI21
+   * - ``eco1_drop_event``
+     - AOI21
+     - ``spare_g25_aoi21_0``
+     - A1 ``_024898_``, A2 ``eco1_drop_top``, B ``_020628_``
+     - ``_062802_`` pin A
+   * - ``eco1_drop_top``
+     - NOR2
+     - ``spare_g25_nor2_0``
+     - A ``_000404_``, B ``_000405_``
+     - the AOI21
+   * - ``eco1_id_bit9``
+     - AO22
+     - ``spare_g04_ao22_0``
+     - A1 = A2 = ``_024707_``, B1 = B2 = ``_024579_``
+     - ``hold9926`` pin A
+   * - ``spare_g25_tie``
+     - tie
+     - ``spare_g25_tielo``
+     -
+     - ``_063665_`` pin D
 
 The NOR2 of the two QN outputs is ``q14 & q15``, and the AOI21 gives
 ``~((&q[13:0] & q14 & q15) | ~event)``, the event while the counter is not all
@@ -160,14 +202,14 @@ carry chain. The enable's setup is a clock-gating check at the ICG with 37 to
 38 ps of library setup. On the flow's extracted timing of the ECO layout at
 SS, the worst paths through the new gates are:
 
-======================  ==============  ==========  ===========
-Path through            Endpoint        Setup, SS   Hold, FF
-======================  ==============  ==========  ===========
-``eco1_beat_event``     ICG ENA         48.4 ps     114.8 ps
-``eco1_start_event``    ICG ENA         16.7 ps     113.3 ps
-``eco1_drop_event``     ICG ENA         25.8 ps     108.2 ps
-``eco1_id_bit9``        ``axil_rdata[9]``  270.1 ps  39.9 ps
-======================  ==============  ==========  ===========
+=====================  =================  =========  ========
+Path through           Endpoint           Setup, SS  Hold, FF
+=====================  =================  =========  ========
+``eco1_beat_event``    ICG ENA            48.4 ps    114.8 ps
+``eco1_start_event``   ICG ENA            16.7 ps    113.3 ps
+``eco1_drop_event``    ICG ENA            25.8 ps    108.2 ps
+``eco1_id_bit9``       ``axil_rdata[9]``  270.1 ps   39.9 ps
+=====================  =================  =========  ========
 
 The new gates' outputs run 0.4 to 23.4 um (``eco1_drop_event`` the longest),
 and the rerouted nets 9 to 52 um in all; the longest is the QN output of

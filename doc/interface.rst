@@ -276,12 +276,12 @@ holds. A clear acts on a saturated counter as on any other: alone it gives
 
 Software tells the revisions apart by IDENT:
 
-========  ==========  =========  ======================================
-Revision  IDENT       ID         Event counters
-========  ==========  =========  ======================================
-1.1       0xACB001    0xACB00128  wrap from 0xFFFF to 0
-1.2       0xACB002    0xACB00228  stop at 0xFFFF
-========  ==========  =========  ======================================
+========  ========  ==========  =====================
+Revision  IDENT     ID          Event counters
+========  ========  ==========  =====================
+1.1       0xACB001  0xACB00128  wrap from 0xFFFF to 0
+1.2       0xACB002  0xACB00228  stop at 0xFFFF
+========  ========  ==========  =====================
 
 ARMED lives in a core-domain flop. It is set by CTRL.ARM and cleared by an
 accepted start and by ``csr_rst_n``. When AW and W complete their handshakes

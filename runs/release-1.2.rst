@@ -79,22 +79,22 @@ Masks
 the GDS's 43 layers changed, the masks to cut again, and every base layer, M1, V0 and the layers
 above M7 the same:
 
-=========  =====  ===================  ==================
-GDS layer  Mask   Shapes, 1.1 / 1.2    XOR area (um2)
-=========  =====  ===================  ==================
-20/0       M2     1,025,379 / 1,025,442  0.887
-21/0       V1     2,587,589 / 2,587,598  0.037
-25/0       V2     377,256 / 377,293    0.068
-30/0       M3     771,210 / 771,399    2.390
-35/0       V3     165,957 / 166,041    0.055
-40/0       M4     353,987 / 354,213    5.598
-45/0       V4     120,140 / 120,201    0.047
-50/0       M5     233,934 / 234,045    2.245
-55/0       V5     45,637 / 45,645      0.012
-60/0       M6     116,154 / 116,178    1.210
-65/0       V6     46,633 / 46,641      0.008
-70/0       M7     50,650 / 50,662      0.365
-=========  =====  ===================  ==================
+=========  ====  =====================  ==============
+GDS layer  Mask  Shapes, 1.1 / 1.2      XOR area (um2)
+=========  ====  =====================  ==============
+20/0       M2    1,025,379 / 1,025,442  0.887
+21/0       V1    2,587,589 / 2,587,598  0.037
+25/0       V2    377,256 / 377,293      0.068
+30/0       M3    771,210 / 771,399      2.390
+35/0       V3    165,957 / 166,041      0.055
+40/0       M4    353,987 / 354,213      5.598
+45/0       V4    120,140 / 120,201      0.047
+50/0       M5    233,934 / 234,045      2.245
+55/0       V5    45,637 / 45,645        0.012
+60/0       M6    116,154 / 116,178      1.210
+65/0       V6    46,633 / 46,641        0.008
+70/0       M7    50,650 / 50,662        0.365
+=========  ====  =====================  ==============
 
 The comparison was seen to fail on a copy of 1.2's GDS with one flop moved by a site
 (``make eco-masks-fails``): it named the well, fin, gate, gate-cut, active, implant, LIG, LISD,
