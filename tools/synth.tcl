@@ -35,7 +35,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top acb -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/acb_func.sdc
+# The functional constraints of the grade being built; the 1,500 MHz grade's by default.
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/acb_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # The kit's clock gate inside every acb_clock_gate stays, also one that turns out to be always on.
 set clock_gates [get_cells -hierarchical *.u_icg]
