@@ -557,6 +557,15 @@ them alone. The flops are not, because the clock tree builder stops at a
 dont_touch sink. *Placement of lanes and banks*, section Spare cells, gives
 the place and contents of every group in the current layout.
 
+In the 1,650 MHz grade, functional fixes are expected where 1.2's landed, in
+the CSR block, and in the address generator, whose counters and strides are
+the most likely to need a change of count or wrap. Besides the 40 groups of
+the grid, the grade places two groups of twice the usual content at the
+centre of the placed cells of ``u_csr`` and of ``u_addrgen``: 6 each of
+``INVx1``, ``NAND2x1`` and ``NOR2x1``, 4 each of ``AOI21x1``, ``AOI22x1``,
+``AO22x1`` and ``SDFHx1``, and their ``TIELOx1``, 35 cells a group, named
+``spare_g40`` (CSR) and ``spare_g41`` (address generator).
+
 A fix takes each new gate from the group nearest to the loads that the gate
 will drive that still has a free cell of the needed function. The inputs it
 uses are cut from the tie net and wired to the new signals, and the inputs it
@@ -667,6 +676,200 @@ northeast corner, an L of 27,703 um2, filled to 62.0% at the floorplan. The
 layout that first met every sign-off check on this RTL is run p40-6. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, given in its commit, and a change to the outline needs the same.
+
+The 1,650 MHz grade
+===================
+
+Release 1.3 is the same block closed 10% faster, on new base layers, as a
+drop-in for the NPU top: the outline, the pins and the pin order are those of
+release 1.1, so the top's floorplan does not change. Everything inside the
+outline may change. The grade's limits are locked beside those of the
+1,500 MHz grade, and its sign-off configuration keeps ``pins``,
+``pin_order`` and ``outline`` frozen against 1.1's final layout.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 1,650 MHz (606.06 ps) at SS, 0.63 V, 100 C, and ``csr_clk`` is
+divided by two from it (1,212.1 ps). Scan shift stays at 100 MHz. The setup
+and hold uncertainties (20 ps and 8 ps, 40 ps and 28 ps between the two
+clocks) and the 5% derates are those of 1.1. Each port budget keeps its share
+of the period.
+
+==================  ======================================  ===========  =====  ========  ========  =========
+Interface           Ports                                   Clock        Share  Budget    Inside    Inside at
+                                                                                                    1,500 MHz
+==================  ======================================  ===========  =====  ========  ========  =========
+Psum ingress        ``psum_*``                              ``clk``      45%    272.7 ps  333.4 ps  366.7 ps
+Drain               ``drain_*``                             ``clk``      40%    242.4 ps  363.6 ps  400.0 ps
+Sideband and layer  ``layer_*``, ``rst_n``, ``csr_rst_n``,  ``clk``      50%    303.0 ps  303.0 ps  333.4 ps
+                    ``irq``, scan ports
+AXI4-Lite           ``axil_*``                              ``csr_clk``  55%    666.7 ps  545.4 ps  600.0 ps
+==================  ======================================  ===========  =====  ========  ========  =========
+
+Sources
+-------
+
+The function is revision 1.2's, bit-exact, with ID 0xACB00228. The grade's
+RTL is a source tree of its own, ``grade/rtl``, which started as a copy of
+1.2's patched RTL (``rtl/`` with ``eco/eco1_rtl.patch`` applied). It is kept
+as plain files rather than as a third patch on top of 1.2's for three
+reasons: the grade has new base layers, so it is the base of the next
+metal-only fixes, which patch it as 1.2's patch does ``rtl/``; the
+restructuring that timing may ask for is a rewrite of whole expressions,
+which reads better as code than as a patch of a patch; and ``rtl/`` and
+``eco/eco1_*.patch`` stay untouched, so 1.1 and 1.2 rebuild bit for bit from
+the same commit. The equivalence checker proves the grade's synthesized and
+routed netlists equal to 1.2's patched RTL, which ties the two trees together
+whatever the grade's text. The testbench is 1.2's (``tb/`` with
+``eco/eco1_tb.patch``), unchanged, run on the grade's RTL and netlists.
+
+Synthesis reads the grade's constraints, so the adders' carry networks are
+built for 606 ps rather than 666.7 ps: the synthesis of the flow's first
+grade run (g1) estimates the accumulate loop at +1.7 ps with the script's
+5% margin for what placement and the tree lose, against 540 ps of path.
+
+Forwarding loop at 606 ps
+-------------------------
+
+The loop is the result register, the one-hot operand select and the 32-bit
+adder, as at 1,500 MHz (`Forwarding window`_), in one cycle at SS.
+
+==============================================  ===========  ===========
+Forwarding loop at SS (ps)                      1,500 MHz    1,650 MHz
+==============================================  ===========  ===========
+Period                                          666.7        606.1
+Setup uncertainty                               -20          -20
+Result register clock to QN (``SDFHx1``)        -94          -94
+Result register setup                           -25          -25
+5% late derate on the path                      -28          -25
+Clock path derate between launch and capture    -15          -15
+Wire within the lane column                     -35          -35
+Left for logic                                  about 450    about 392
+One-hot select and 32-bit adder                 50 + 290     50 + 290
+Margin                                          about 110    about 52
+==============================================  ===========  ===========
+
+The 1,500 MHz layout shows what the table leaves out: its loop ended at
++14.6 ps at SS, not +110, because the select register drives 32 bits
+through a buffer tree (about 45 ps where the table counts none) and the
+repaired adder is slower than the synthesis estimate. The same netlist at
+606 ps would miss by about 46 ps. The grade's margin therefore comes from a
+faster carry network (synthesis at 606 ps), from SLVT on the loop, and, if
+the grade's routed report still shows the loop limiting, from taking the
+select out of the loop (planned change R1 below).
+
+Fold at 606 ps
+--------------
+
+==========================  =========  ==============  ======================
+Fold timing at SS (ps)      One stage  Cycle 2, pairs  Cycle 3, fours
+==========================  =========  ==============  ======================
+Clock to QN                 94         94              94
+Wire                        35         35              50 (across two slices)
+4:2 compressor              130
+32-bit adder                290        290             290
+Fold select                 50         50              50
+Setup, uncertainty and OCV  72         67              67
+Total against 606.1         671        536             551
+Margin                      -65        +70             +55
+==========================  =========  ==============  ======================
+
+The fold stays spread over cycles 1 to 3: a single stage would miss by
+65 ps. On 1.1's layout the pair sums ended at +25.4 ps and the sums of four
+at +14.6 ps, so at 606 ps they would miss by 35 and 46 ps with 1.1's
+netlist, for the reasons the loop does. Cycle 3 is the tighter: its adder is
+the same as the loop's, and its wire crosses two slices. Planned change R2
+keeps the sum of four in carry-save form from cycle 2, so that cycle 3 holds
+only the carry-propagate adder and the select, if the grade's report shows
+the 4:2 step of cycle 2 fits and cycle 3 limits.
+
+Ingress
+-------
+
+The ingress registers keep their sites in the lane columns, and the wires
+from the west pins to the short leg's banks are the same as in 1.1: about
+250 um of buffered route. They have 333.4 ps inside the block, 33.3 ps
+less than at 1,500 MHz. On 1.1's layout the worst ingress path
+(``psum_data[204]`` to ``g_lane[6].u_lane.ingress_q[12]``) ended at
++54.7 ps at SS, so the same wires would keep about +21 ps. Those repeaters
+run at 259 ps of slew at SS, under the flow's 300 ps limit but far above the
+30 to 60 ps of a well-driven stage, and each such stage costs some 20 ps
+more than it needs. The grade's flow holds the ingress nets to a tighter
+slew (planned change F2), which is expected to take 15 to 25 ps off the
+longest ingress paths for a few hundred more buffer sites.
+
+Drain, sideband, AXI and the crossings
+--------------------------------------
+
+On 1.1's layout, with the budgets scaled, the drain outputs would keep
++19.5 ps (from +55.9), ``drain_ready`` to the clock-gate enables would miss
+by 2.8 ps (from +33.6), the clk-to-csr_clk paths would miss by 8.1 ps (from
++52.5, a scan lockup latch into the CSR's read word through SI) and the
+csr_clk-to-clk paths would keep +5.1 ps (to ``scan_out[11]``). The AXI ports
+lose 54.6 ps of their 600 ps inside and had over 100 ps to spare. The repairs
+of the flow mend these paths at the grade's clock; none needs an RTL
+change.
+
+Hold
+----
+
+Hold does not depend on the period: every port's minimum delay stays 0 and
+the hold uncertainty 8 ps. 1.2 ended at +5.5 ps at FF. The grade has more
+SLVT on its data paths and shorter paths, both of which lower hold slack,
+so the flow's hold margin stays and the hold buffers may grow in number.
+
+Planned changes
+---------------
+
+Each change is taken only where a report of the grade shows the limit it
+addresses, and each run record gives that report.
+
+====  =========  ==========================================  =====================================
+Name  Kind       Change                                      Expected gain
+====  =========  ==========================================  =====================================
+S1    synthesis  synthesize against the grade's constraints  wider carry networks where the clock
+                                                             needs them: about 50 ps on the loop
+                                                             and fold adders, for under 1% area
+R1    RTL        take the operand select out of the          the select's fan-out and AND-OR
+                 accumulate loop: the adder forms the        leave the loop, about 40 to 60 ps,
+                 result-plus-addend sum and the other-       for a second 32-bit adder in each
+                 source sum side by side and a 2:1 choice    lane (about 3% more cells)
+                 by ``select_s5`` picks one
+R2    RTL        the fold's sum of four kept in              cycle 3 loses one adder's worth of
+                 carry-save form from cycle 2 to the         carries' fan-in, about 20 ps, and
+                 lane's addend register                      cycle 2 gains it
+F1    floorplan  1.1's floorplan, bank columns and slices    none: the loop and fold paths span a
+                 kept                                        few microns, so distance does not
+                                                             limit them
+F2    flow       tighter slew on the ingress nets            15 to 25 ps on the longest ingress
+                                                             paths
+T1    tree       1.1's tree, balanced as before              none planned; changed only if the
+                                                             grade's clock-pin slew or port spread
+                                                             asks for it
+V1    Vt         SLVT where repair needs it, under the 25%   synthesis already takes 7.9% SLVT;
+                 cap, and the RVT recovery of 1.1 after      repair is expected to end at 10 to
+                 routing                                     15%, well under the cap
+====  =========  ==========================================  =====================================
+
+Power and energy per psum
+-------------------------
+
+Each bank costs 2.2 mW at full rate: the 2.0 mW of the 1,500 MHz grade scaled
+by the access rate, which the build-time copy of the bank's Liberty gives
+unchanged, because it charges a fixed energy per clock edge. Power at the
+workload (TT) is at most 127 mW, 1.1's 110.3 mW scaled by the clock to
+121.3 mW and 5% more. Energy per psum is the workload's power over 40 psums
+a cycle: 1.1's 110.3 mW at 1,500 MHz is 1.84 pJ per psum, and the grade's
+limit of 127 mW at 1,650 MHz is 1.92 pJ per psum.
+
+Spare cells of the grade
+------------------------
+
+Functional changes land in the CSR block and the address generator: 1.2's
+fix took nine cells in the CSR block, and left the group nearest it with no
+AOI21. The grade keeps 1.1's grid of 40 groups and adds a larger group at
+the centre of the cells of each of those two units (`Spare cells`_).
 
 Verification
 ============
