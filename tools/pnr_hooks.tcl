@@ -4,6 +4,31 @@
 # checks and the equivalence proof still find them where synthesis put them.
 proc hook_place {} {
   set_opt_config -keep_reset_gates 1
+  repair_economy
+}
+
+# A grade may give the repairs a higher price of period in area, and have them close every end in
+# reach when the worst stays missed (REPAIR_AREA_PER_PERIOD, REPAIR_CLOSE_REACHABLE).
+proc repair_economy {} {
+  if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+  }
+  if {[info exists ::env(REPAIR_CLOSE_REACHABLE)] && $::env(REPAIR_CLOSE_REACHABLE) ne ""} {
+    set_opt_config -close_reachable $::env(REPAIR_CLOSE_REACHABLE)
+  }
+}
+
+proc hook_cts {} {
+  repair_economy
+}
+
+# Options of the router's own tree builder for a grade: copies of clock gates, so that each copy
+# drives its leaf and sits later in the tree, nearer its enable's arrival (CTS_CLONE_GATES).
+proc hook_cts_args {} {
+  if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES) eq "1"} {
+    return {-clone_clock_gates}
+  }
+  return {}
 }
 
 # The router's own skew repair evens out the tree after the csr_clk delay buffers.
@@ -14,6 +39,7 @@ proc hook_cts_balance {} {
 # Global-route estimates follow the platform's extraction rules, which the routed timing is read with.
 proc hook_route {} {
   set_extraction_rules_file -flow $::platform/rcx_patterns.rules
+  repair_economy
 }
 
 # Setup, hold and limits repaired again on extracted wires, at both corners, with the route stage's
