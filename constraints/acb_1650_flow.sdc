@@ -18,7 +18,8 @@ unset_case_analysis [get_ports scan_en]
 # margin; the release record derives it.
 set input_hold_margin 4
 set_input_delay {*}$core -min -$input_hold_margin [get_ports {psum_* drain_ready layer_start rst_n scan_in*}]
-set_input_delay {*}$csr -min -$input_hold_margin [concat [get_ports csr_rst_n] $axil_inputs]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports csr_rst_n]
+set_input_delay {*}$csr -min -$input_hold_margin $axil_inputs
 
 # Input setup margin of the flow's own
 #
@@ -28,7 +29,7 @@ set input_setup_margin 12
 set_input_delay {*}$core -max [expr {272.7 + $input_setup_margin}] [get_ports psum_*]
 set_input_delay {*}$core -max [expr {242.4 + $input_setup_margin}] [get_ports drain_ready]
 set_input_delay {*}$core -max [expr {303.0 + $input_setup_margin}] [get_ports {layer_start rst_n scan_in*}]
-set_input_delay {*}$csr -max [expr {303.0 + $input_setup_margin}] [get_ports csr_rst_n]
+set_input_delay {*}$core -max [expr {303.0 + 20 + $input_setup_margin}] [get_ports csr_rst_n]
 set_input_delay {*}$csr -max [expr {666.7 + $input_setup_margin}] $axil_inputs
 
 # Slew held 20 ps under the kit's 320 ps in the flow

@@ -52,11 +52,14 @@ set_input_delay {*}$core -min 0 [get_ports {layer_start rst_n}]
 set_output_delay {*}$core -max 303.0 [get_ports layer_done]
 set_output_delay {*}$core -min 0 [get_ports layer_done]
 
-# CSR reset and interrupt: 50% of the core period, as in the 1,500 MHz grade
-set_input_delay {*}$csr -max 303.0 [get_ports csr_rst_n]
-set_input_delay {*}$csr -min 0 [get_ports csr_rst_n]
-set_output_delay {*}$csr -max 303.0 [get_ports irq]
-set_output_delay {*}$csr -min 0 [get_ports irq]
+# CSR reset and interrupt: 50% of the core period
+# Both are launched on csr_clk, but csr_rst_n is also sampled by core-domain flops, so both keep the
+# core clock's budget and are timed against clk. Their setup budget takes 20 ps more for the skew
+# that the integrator may leave between the two clocks at the ports.
+set_input_delay {*}$core -max [expr {303.0 + 20}] [get_ports csr_rst_n]
+set_input_delay {*}$core -min 0 [get_ports csr_rst_n]
+set_output_delay {*}$core -max [expr {303.0 + 20}] [get_ports irq]
+set_output_delay {*}$core -min 0 [get_ports irq]
 
 # AXI4-Lite: 55% of the CSR period
 set axil_inputs [get_ports -filter "direction == input" axil_*]

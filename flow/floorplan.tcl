@@ -62,6 +62,11 @@ set die_height [snap $height 1.08]
 set notch_x [snap [expr {$die_width * (1.0 - $notch_share)}] 1.08]
 set notch_y [snap [expr {$die_height * (1.0 - $notch_share)}] 1.08]
 
+# A drop-in grade keeps the outline of the release it replaces, whatever its netlist's area.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  lassign $::env(FLOORPLAN_OUTLINE) die_width die_height notch_x notch_y
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -53,43 +53,49 @@ proc hold_launch_buffers {hold_margin setup_reserve} {
 proc setup_path_hold_buffers {setup_margin} {
   set block [ord::get_db_block]
   set removed 0
+
+  # Every path is read before any buffer goes, since paths can share a hold buffer, and a path
+  # read after its buffer has gone names a deleted pin.
+  set doomed {}
   foreach path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
                   -group_path_count 50 -endpoint_path_count 1] {
-    set names {}
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
       set name [get_full_name [get_cells -of_objects $pin]]
-      if {[string match hold* $name]} {
-        lappend names $name
+      if {[string match hold* $name] && ![dict exists $doomed $name]} {
+        dict set doomed $name [list $endpoint $slack]
       }
     }
-    foreach name $names {
-      set inst [$block findInst $name]
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm Y] getNet]
-      if {[llength [$output_net getBTerms]]} {
+  }
+
+  dict for {name cause} $doomed {
+    lassign $cause endpoint slack
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      foreach iterm [$output_net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set guarded [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $input_net
-        $load setDoNotTouch $guarded
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
-      incr removed
-      puts [format "setup at %s: %s removed, slack %.1f ps" [get_full_name [get_property $path endpoint]] $name \
-        [get_property $path slack]]
+      set load [$iterm getInst]
+      set guarded [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $guarded
     }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+    puts [format "setup at %s: %s removed, slack %.1f ps" $endpoint $name $slack]
   }
   return $removed
 }

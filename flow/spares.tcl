@@ -118,38 +118,83 @@ proc add_spare_cells {west_grid south_grid} {
           error "spares: group $group of the $leg leg finds no room beside the banks"
         }
 
-        # Lower left corner on a site of a row
-        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-        set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
-        set prefix [format spare_g%02d $group]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
-        foreach cell $shape {
-          lassign $cell label master dx dy
-          set inst [odb::dbInst_create $block $master ${prefix}_$label]
-          $inst setLocation [ord::microns_to_dbu [expr {$x + $dx}]] [ord::microns_to_dbu [expr {$y + $dy}]]
-          $inst setPlacementStatus PLACED
-          foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} {
-              continue
-            }
-            set iterm [$inst findITerm [$mterm getName]]
-            if {[$mterm getName] eq "CLK"} {
-              $iterm connect $clock
-            } elseif {[$mterm getIoType] eq "INPUT" || $label eq "tielo"} {
-              $iterm connect $tie_net
-            }
-          }
-          # Flops stay free for the clock tree builder, which stops at a dont_touch sink.
-          if {![string match flop* $label]} {
-            $inst setDoNotTouch 1
-          }
-        }
-        # The tie net is kept as well, so that repairs leave its 43 loads on the one tie cell.
-        $tie_net setDoNotTouch 1
+        add_spare_group $group $x $y $shape $clock
         incr group
       }
     }
   }
+
+  # Groups at the centre of the units where functional fixes land, two side by side for each
+  # unit named in SPARE_HUBS. A unit on csr_clk gets its first group's flops on that clock.
+  if {[info exists ::env(SPARE_HUBS)]} {
+    foreach unit $::env(SPARE_HUBS) {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach inst [$block getInsts] {
+        if {[string match "${unit}.*" [$inst getName]] && [$inst isPlaced]} {
+          set box [$inst getBBox]
+          set sum_x [expr {$sum_x + [ord::dbu_to_microns [$box xCenter]]}]
+          set sum_y [expr {$sum_y + [ord::dbu_to_microns [$box yCenter]]}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "spares: no placed cell of $unit"
+      }
+      set centre_x [expr {$sum_x / $count}]
+      set centre_y [expr {$sum_y / $count - $height / 2}]
+      set csr_clock [$block findNet csr_clk]
+      foreach side {-1 1} {
+        set hub_clock [expr {$unit eq "u_csr" && $side < 0 && $csr_clock ne "NULL" ? $csr_clock : $clock}]
+        set x [expr {$centre_x + ($side < 0 ? -$width - 0.54 : 0.54)}]
+        add_spare_group $group $x $centre_y $shape $hub_clock
+        puts [format "spares: group %d beside the centre of %s at (%.1f, %.1f)" $group $unit $x $centre_y]
+        incr group
+      }
+    }
+  }
+
   global_connect
   puts "spares: $group groups of [llength $shape] cells, [expr {$group * [llength $shape]}] in all"
+}
+
+# One group of the shape at (x, y) in microns, on a site of a row, with its flops on the clock net
+proc add_spare_group {group x y shape clock} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [ord::dbu_to_microns [$site getWidth]]
+  set row_height [ord::dbu_to_microns [$site getHeight]]
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+  # Lower left corner on a site of a row
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  set prefix [format spare_g%02d $group]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  foreach cell $shape {
+    lassign $cell label master dx dy
+    set inst [odb::dbInst_create $block $master ${prefix}_$label]
+    $inst setLocation [ord::microns_to_dbu [expr {$x + $dx}]] [ord::microns_to_dbu [expr {$y + $dy}]]
+    $inst setPlacementStatus PLACED
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set iterm [$inst findITerm [$mterm getName]]
+      if {[$mterm getName] eq "CLK"} {
+        $iterm connect $clock
+      } elseif {[$mterm getIoType] eq "INPUT" || $label eq "tielo"} {
+        $iterm connect $tie_net
+      }
+    }
+    # Flops stay free for the clock tree builder, which stops at a dont_touch sink.
+    if {![string match flop* $label]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  # The tie net is kept as well, so that repairs leave its 43 loads on the one tie cell.
+  $tie_net setDoNotTouch 1
 }

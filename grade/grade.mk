@@ -13,8 +13,11 @@ GRADE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 GRADE_PNR_DIR := $(GRADE_DIR)/pnr
 GRADE_NETLIST := $(GRADE_DIR)/synth/acb.v
 
-# The grade's flow settings, beside 1.1's defaults (doc/spec.rst, section "The 1,650 MHz grade")
-GRADE_FLOW_SETTINGS ?=
+# The grade's layout settings (specification, section "The 1,650 MHz grade"): 1.1's outline, and
+# repairs that may spend area on period, since the grade has room and a clock to win
+GRADE_OUTLINE := 252.72 145.80 126.36 73.44
+GRADE_LAYOUT_SETTINGS := FLOORPLAN_OUTLINE='$(GRADE_OUTLINE)' REPAIR_AREA_PER_PERIOD=10 REPAIR_CLOSE_REACHABLE=1
+GRADE_FLOW_SETTINGS = LAYOUT_SETTINGS="$(GRADE_LAYOUT_SETTINGS)"
 
 GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/synth NETLIST=$(GRADE_NETLIST) PNR_DIR=$(GRADE_PNR_DIR) \
   SYNTH_SDC=$(GRADE_FUNC_SDC) FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_SDC=$(GRADE_FLOW_SDC) \

@@ -3,8 +3,11 @@
 import re
 import sys
 
-NETLIST = "build/handoff/acb.v"
-RECORD = "build/pnr/scan_chains.txt"
+# The hand-off and layout folders may be given, for another grade's build.
+HANDOFF_DIR = sys.argv[1] if len(sys.argv) > 1 else "build/handoff"
+PNR_DIR = sys.argv[2] if len(sys.argv) > 2 else "build/pnr"
+NETLIST = f"{HANDOFF_DIR}/acb.v"
+RECORD = f"{PNR_DIR}/scan_chains.txt"
 LONG, SHORT = 0, 1
 MOVED = 200
 

@@ -3,7 +3,9 @@
 import re
 import sys
 
-LAYOUTS = ["build/pnr/1_floorplan.def", "build/pnr/2_3_place.def"]
+# The layout folder may be given, for another grade's build.
+PNR_DIR = sys.argv[1] if len(sys.argv) > 1 else "build/pnr"
+LAYOUTS = [f"{PNR_DIR}/1_floorplan.def", f"{PNR_DIR}/2_3_place.def"]
 SHIFT_UM = 10.8
 
 for path in LAYOUTS:

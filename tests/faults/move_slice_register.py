@@ -3,8 +3,10 @@
 import re
 import sys
 
-SITES = "build/pnr/slices.sites"
-LAYOUT = "build/pnr/5_route.def"
+# The layout folder may be given, for another grade's build.
+PNR_DIR = sys.argv[1] if len(sys.argv) > 1 else "build/pnr"
+SITES = f"{PNR_DIR}/slices.sites"
+LAYOUT = f"{PNR_DIR}/5_route.def"
 SHIFT_UM = 3.0
 
 name = next(line.split()[0] for line in open(SITES) if line.strip() and not line.startswith("#"))

@@ -3,7 +3,9 @@
 import re
 import sys
 
-NETLIST = "build/handoff/acb.v"
+# The hand-off folder may be given, for another grade's build.
+HANDOFF_DIR = sys.argv[1] if len(sys.argv) > 1 else "build/handoff"
+NETLIST = f"{HANDOFF_DIR}/acb.v"
 TARGET_PERCENT = 30.0
 
 text = open(NETLIST).read()

@@ -1,0 +1,141 @@
+# Release 1.3: the 1,650 MHz grade, a drop-in for 1.1 with new base layers
+include = "signoff/acb_1650.limits.toml"
+design = "grade/acb_1650.json"
+
+related_clocks = [["clk", "csr_clk"]]
+
+[files]
+synth = "build/g1650/synth/acb.v"
+def = "build/g1650/pnr/6_final.def"
+gds = "build/g1650/pnr/6_final.gds"
+
+# The outline, pins and pin order are 1.1's, so the NPU top's floorplan stays; everything inside may change.
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acb_1650_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acb_shift.sdc"]
+
+# scan ports in the functional mode, on the budget of the south edge, 50% of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# tester timing in scan shift, a fifth of the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drive and load of every port, clocks included, in both modes
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# build-time copy with the specification's 2.0 mW a bank (flow/macro_power_lib.py)
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { typical = "build/kit/fakeregfile_128x64.lib" }
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by location after global placement"
+
+# lockup latch of the scan chain that passes from one clock to the other
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitch puts a lockup latch where a chain passes between the clk and csr_clk domains"
+
+# CSR address and data bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[31]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and no register has a writable bit 31"
+
+# Hand-off views of release 1.3, committed under handoff/1.3/ and written again by 'make grade-handoff'
+# from the grade's final layout, ahead of sign-off in 'make signoff'
+[[rebuilt]]
+committed = "handoff/1.3/acb.lef"
+built = "build/g1650/handoff/acb.lef"
+
+[[rebuilt]]
+committed = "handoff/1.3/acb_overlap.lef"
+built = "build/g1650/handoff/acb_overlap.lef"
+
+[[rebuilt]]
+committed = "handoff/1.3/acb_keepout.tcl"
+built = "build/g1650/handoff/acb_keepout.tcl"
+
+[[rebuilt]]
+committed = "handoff/1.3/acb_ss.lib"
+built = "build/g1650/handoff/acb_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/1.3/acb_tt.lib"
+built = "build/g1650/handoff/acb_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/1.3/acb_ff.lib"
+built = "build/g1650/handoff/acb_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/1.3/placement.rst"
+built = "build/g1650/handoff/placement.rst"
+
+# Faults in the project's own checks, each planted in a built file of the copy. make -o takes the
+# damaged file's stage as built, so the check reads the damage instead of running the flow again.
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slice_register.py build/g1650/pnr"
+command = "make -o route slices-check PNR_DIR=build/g1650/pnr"
+says = "moved 3.00 um"
+needs = ["build/g1650/pnr/5_route.def"]
+
+# The hand-off netlist is the final database written out as Verilog, which scan-sim takes as it is.
+[[fault]]
+name = "scan_chain_lengthened"
+build = "python3 tests/faults/lengthen_scan_chain.py build/g1650/handoff build/g1650/pnr"
+command = "make scan-sim THREADS=4 SCAN_DATABASE=build/g1650/handoff/acb.v PNR_DIR=build/g1650/pnr SCAN_DIR=build/g1650/scan"
+says = "is over 10% from the mean"
+needs = ["build/g1650/handoff/acb.v", "build/g1650/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_share_over_cap"
+build = "python3 tests/faults/raise_slvt_share.py build/g1650/handoff"
+command = "make -o build/g1650/handoff/acb.v vt-share HANDOFF_DIR=build/g1650/handoff PNR_DIR=build/g1650/pnr"
+says = "VT-SHARE FAIL"
+needs = ["build/g1650/handoff/acb.v"]
+
+[[fault]]
+name = "notch_moved"
+build = "python3 tests/faults/move_notch.py build/g1650/pnr"
+command = "make -o place floorplan-check PNR_DIR=build/g1650/pnr"
+says = "FAIL  floorplan: placement blockage at the die's northeast corner"
+needs = ["build/g1650/pnr/1_floorplan.def", "build/g1650/pnr/2_3_place.def"]
+
+# Faults in the grade's RTL, planted in the copy that the bench compiles
+
+# bank write three cycles late, past the bound of eight from the ingress register
+[[fault]]
+patch = "tests/faults/grade_late_bank_write.patch"
+fails = "bench"
+release = true
+
+# counters that still wrap at 0xFFFF
+[[fault]]
+patch = "tests/faults/grade_counter_wraps.patch"
+fails = "bench"
