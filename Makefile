@@ -50,11 +50,14 @@ kit: $(MACRO_LIB)
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/acb.v
 
+# functional constraints that synthesis reads; a grade names its own
+SYNTH_SDC ?= constraints/acb_func.sdc
+
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call write_stamp,$(call hash_of,design.json $(RTL_FILES) constraints/acb_func.sdc tools/synth.tcl tools/tools.mk flow/macro_power_lib.py,$(LANES) $(SYNTH) $(SYNTH_WORDS)))
+	$(call write_stamp,$(call hash_of,design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/macro_power_lib.py,$(LANES) $(SYNTH) $(SYNTH_WORDS)))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha | $(MACRO_LIB)
-	$(SYNTH) $(SYNTH_WORDS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_SDC=$(SYNTH_SDC) $(SYNTH) $(SYNTH_WORDS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
 synth: $(NETLIST)
@@ -106,3 +109,6 @@ include tools/scan.mk
 
 # revision 1.2, the metal-only ECO on 1.1
 include eco/eco.mk
+
+# release 1.3, the 1,650 MHz grade
+include grade/grade.mk
