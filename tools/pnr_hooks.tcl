@@ -22,15 +22,6 @@ proc hook_cts {} {
   repair_economy
 }
 
-# Options of the router's own tree builder for a grade: copies of clock gates, so that each copy
-# drives its leaf and sits later in the tree, nearer its enable's arrival (CTS_CLONE_GATES).
-proc hook_cts_args {} {
-  if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES) eq "1"} {
-    return {-clone_clock_gates}
-  }
-  return {}
-}
-
 # The router's own skew repair evens out the tree after the csr_clk delay buffers.
 proc hook_cts_balance {} {
   repair_clock_tree
