@@ -61,6 +61,12 @@ set_input_delay {*}$core -min 0 [get_ports csr_rst_n]
 set_output_delay {*}$core -max [expr {303.0 + 20}] [get_ports irq]
 set_output_delay {*}$core -min 0 [get_ports irq]
 
+# csr_rst_n changes only at csr_clk edges, which fall on every other clk edge, so it reaches csr_clk flops
+# a whole csr_clk period after it changes; the clk edge halfway through that period launches nothing.
+set_multicycle_path 2 -setup -start -from [get_ports csr_rst_n] -to [get_clocks csr_clk]
+# Hold stays at the edge that launches it.
+set_multicycle_path 1 -hold -start -from [get_ports csr_rst_n] -to [get_clocks csr_clk]
+
 # AXI4-Lite: 55% of the CSR period
 set axil_inputs [get_ports -filter "direction == input" axil_*]
 set axil_outputs [get_ports -filter "direction == output" axil_*]

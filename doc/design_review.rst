@@ -312,3 +312,135 @@ at 0xFFFF (the test enable opens every gate and the flops take SI), a CSR read
 in the cycle a counter saturates (0xFFFE or 0xFFFF, as for any level), the
 netlist's carries and bits (compared on 32,768 vectors each), the ID select
 and the other read words (40,000 vectors), and hold at the clock gates.
+
+Release 1.3, the 1,650 MHz grade
+================================
+
+Before any change to the grade's RTL or flow, the grade's plan (specification,
+section *The 1,650 MHz grade*) was reviewed by a reviewer who had no part in
+it, against the requirements, the specification and the grade's locked
+limits. The reviewer recomputed the budgets at SS and FF and read the
+grade's first flow run, g1 (1.2's RTL synthesized at 606 ps on 1.1's flow),
+which finished during the review. Figures named g1, g2 and so on are the
+flow's final reports of those runs (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan derives the die from the netlist's area at 62%. The
+       grade's netlist is 57.7 um2 larger, so g1's die came out
+       252.72 x 146.88 um (37,119.5 um2, over the locked 36,847) and the
+       west pins moved up by 1.06 um.
+     - serious
+     - The floorplan takes a given outline (``FLOORPLAN_OUTLINE``), and the
+       grade gives it 1.1's die and notch.
+     - Sign-off's ``frozen`` (pins, pin order and outline against 1.1's
+       final DEF) and the floorplan check
+   * - G2
+     - The locked limits give ``csr_rst_n`` and ``irq`` 50% of the delay's
+       clock. Timed against ``csr_clk`` as in 1.1, that asks for 606.1 ps,
+       which leaves the core-side copy of ``csr_rst_n`` no time at all,
+       while the grade's budget is 303 ps.
+     - serious
+     - Both ports are timed against ``clk``, whose 50% is 303 ps, with
+       20 ps more setup budget for the skew between the clocks at the
+       ports. Paths into ``csr_clk`` flops then carry the crossing's 40 ps
+       and 28 ps of uncertainty, more than 1.1 gave them.
+     - Sign-off's port budget and timing checks of the grade
+   * - G3
+     - The grade had no sign-off configuration, so the scan ports had no
+       functional budget (1.1's 0.333 ns fails the grade's 303 ps).
+     - serious
+     - ``signoff/acb_1650.toml``: the scan ports at 50% of the core
+       period, a ``[frozen]`` table keeping pins, pin order and outline,
+       the grade's views under ``[[rebuilt]]`` and its own faults.
+     - Sign-off of the grade, lock included
+   * - G4
+     - The views check's top constraints ran the clocks at 1.5 GHz.
+     - moderate
+     - ``constraints/acb_1650_views_top.sdc`` at 606.061 ps, used by the
+       grade's views check.
+     - ``make grade-views-check`` and its planted faults
+   * - G5
+     - The plan budgeted the loop, the fold, the ingress and the ports,
+       and left out the drain's D1 and D2 stages and the address
+       generator, which were as tight as the loop in 1.1. g1's five
+       worst ends were in the drain: ``result_q`` to ``shifted_q`` at
+       -65.3 ps through cells at 174 to 181 ps of slew, and the rounding
+       masks to ``round_up_q`` at -48.5 ps.
+     - serious
+     - The plan lists them. The repairs may spend area on period and close
+       every end in reach (``REPAIR_AREA_PER_PERIOD``,
+       ``REPAIR_CLOSE_REACHABLE``): the repair of g1 had stopped with 6,984
+       um2 free, because 1% of the period was priced at 2.5% of area.
+     - The grade's corner reports and sign-off's ``slack``
+   * - G6
+     - The plan expected +21 ps on the ingress paths from scaling 1.1. g1
+       read -10.5 ps (psum_data[243] to lane 7), with the port buffer at
+       199.5 ps of slew and 276.7 ps on ``psum_data[246]``.
+     - serious
+     - See the release record: the ingress of the south-leg lanes.
+     - The grade's corner reports and sign-off's ``slack``
+   * - G7
+     - Inputs into clock-gate enables were left out of the plan:
+       ``psum_valid`` to the S0 gates read -32.2 ps in the flow and
+       ``drain_ready`` to the drain gates -8.6 ps. The gate's clock comes
+       about 150 ps before the port registers' mean arrival, against which
+       the budgets count, and its enable setup is 51 to 55 ps at SS.
+     - serious
+     - See the release record: copies of the clock gates, each driving its
+       own leaf, sit later in the tree.
+     - The grade's corner reports and sign-off's ``slack``
+   * - G8
+     - Several figures of the plan were off: the clk-to-csr_clk path starts
+       at a lockup latch that launches on the falling edge, so it loses
+       30.3 ps, not 60.6, and the insides at 1,500 MHz are 333.7, 399.7 and
+       600.3 ps.
+     - minor
+     - The plan's tables and text are corrected.
+     - This review
+   * - G9
+     - R1 (the operand select out of the loop) leaves the select-to-result
+       paths, as tight as the loop in 1.1, with the fan-out and the AND-OR
+       and adds a 2:1 mux after them. Synthesis at 606 ps gained 32 ps on
+       the loop, not 50, and the loop is already mostly SLVT.
+     - serious
+     - R1 is dropped.
+     - g1 and g2 against the plan
+   * - G10
+     - R2 (the sum of four in carry-save form) leaves cycle 3 as deep as
+       it is and changes what ``pair_q`` holds in fold-4 beats, which
+       breaks the rule of the same registers.
+     - serious
+     - R2 is dropped.
+     - g1 and g2 against the plan
+   * - G11
+     - Hold at FF: g1 read +3.5 ps on a scan link, and +7.1 to +7.2 ps at
+       the bank inputs, ``addend_q`` to ``result_q`` and the drain outputs;
+       hold cells rose from 1,882 to 2,803, 1,495 of them on psum inputs.
+     - moderate
+     - The flow's hold margins stay; sign-off's FF hold is read on every
+       grade layout and recorded.
+     - Sign-off's ``slack`` at FF
+   * - G12
+     - A spare group at the CSR block with its flops on ``clk`` could not
+       serve a fix that needs a ``csr_clk`` flop without changing the
+       clock tree.
+     - moderate
+     - The CSR block gets two groups, the first with its flops on
+       ``csr_clk``.
+     - The grade's placement note
+   * - G13
+     - The power limit leaves about 5.7 mW over 1.1's power scaled by the
+       clock, for more hold cells, fewer RVT swaps and any added logic.
+     - moderate
+     - Power is measured on every grade layout that goes to sign-off; R1,
+       which would have added 40 adders, is dropped.
+     - Sign-off's ``power`` of the grade

@@ -560,11 +560,13 @@ the place and contents of every group in the current layout.
 In the 1,650 MHz grade, functional fixes are expected where 1.2's landed, in
 the CSR block, and in the address generator, whose counters and strides are
 the most likely to need a change of count or wrap. Besides the 40 groups of
-the grid, the grade places two groups of twice the usual content at the
-centre of the placed cells of ``u_csr`` and of ``u_addrgen``: 6 each of
-``INVx1``, ``NAND2x1`` and ``NOR2x1``, 4 each of ``AOI21x1``, ``AOI22x1``,
-``AO22x1`` and ``SDFHx1``, and their ``TIELOx1``, 35 cells a group, named
-``spare_g40`` (CSR) and ``spare_g41`` (address generator).
+the grid, the grade places two groups side by side at the centre of the
+placed cells of ``u_csr`` (``spare_g40`` and ``spare_g41``) and of
+``u_layer.u_addrgen`` (``spare_g42`` and ``spare_g43``), each with the usual
+18 cells and its own tie cell. Most of the CSR block's registers are on
+``csr_clk``, so the flops of ``spare_g40`` are clocked by ``csr_clk``, and a
+fix that needs a register of either clock finds one there without a change
+to the clock tree.
 
 A fix takes each new gate from the group nearest to the loads that the gate
 will drive that still has a free cell of the needed function. The inputs it
@@ -701,11 +703,25 @@ Interface           Ports                                   Clock        Share  
                                                                                                     1,500 MHz
 ==================  ======================================  ===========  =====  ========  ========  =========
 Psum ingress        ``psum_*``                              ``clk``      45%    272.7 ps  333.4 ps  366.7 ps
-Drain               ``drain_*``                             ``clk``      40%    242.4 ps  363.6 ps  400.0 ps
-Sideband and layer  ``layer_*``, ``rst_n``, ``csr_rst_n``,  ``clk``      50%    303.0 ps  303.0 ps  333.4 ps
+Drain               ``drain_*``                             ``clk``      40%    242.4 ps  363.6 ps  399.7 ps
+Sideband and layer  ``layer_*``, ``rst_n``, ``csr_rst_n``,  ``clk``      50%    303.0 ps  303.0 ps  333.7 ps
                     ``irq``, scan ports
-AXI4-Lite           ``axil_*``                              ``csr_clk``  55%    666.7 ps  545.4 ps  600.0 ps
+AXI4-Lite           ``axil_*``                              ``csr_clk``  55%    666.7 ps  545.4 ps  600.3 ps
 ==================  ======================================  ===========  =====  ========  ========  =========
+
+The locked limits give each port its share of the period of the clock that
+its delay names. ``csr_rst_n`` and ``irq`` are launched on ``csr_clk``, but
+``csr_rst_n`` is also sampled by core-domain flops, so both keep the core
+clock's budget of 303 ps and are timed against ``clk``, whose 50% that is.
+Their setup budget takes 20 ps more for the skew that the integrator may
+leave between the two clocks at the ports, and their paths into
+``csr_clk`` flops carry the crossing's uncertainties (40 ps and 28 ps).
+Because ``csr_rst_n`` changes only at ``csr_clk`` edges, which fall on every
+other ``clk`` edge, its paths into ``csr_clk`` flops have a whole ``csr_clk``
+period, which a multicycle path from the port to that clock states; timed
+from the ``clk`` edge halfway through the period, which launches nothing,
+they would be left 283 ps. The insides at 1,500 MHz count from 1.1's
+budgets of 267, 333 and 733 ps.
 
 Sources
 -------
@@ -727,7 +743,10 @@ whatever the grade's text. The testbench is 1.2's (``tb/`` with
 Synthesis reads the grade's constraints, so the adders' carry networks are
 built for 606 ps rather than 666.7 ps: the synthesis of the flow's first
 grade run (g1) estimates the accumulate loop at +1.7 ps with the script's
-5% margin for what placement and the tree lose, against 540 ps of path.
+5% margin for what placement and the tree lose, against 540 ps of path. On
+g1's layout that took the loop from the 46 ps miss that 1.1's netlist would
+have to -14.0 ps, the pair sums to -15.0 ps and the sums of four to
+-34.9 ps, about 32 ps on the loop rather than the 50 ps planned.
 
 Forwarding loop at 606 ps
 -------------------------
@@ -782,7 +801,10 @@ netlist, for the reasons the loop does. Cycle 3 is the tighter: its adder is
 the same as the loop's, and its wire crosses two slices. Planned change R2
 keeps the sum of four in carry-save form from cycle 2, so that cycle 3 holds
 only the carry-propagate adder and the select, if the grade's report shows
-the 4:2 step of cycle 2 fits and cycle 3 limits.
+the 4:2 step of cycle 2 fits and cycle 3 limits. The plan's review found
+that R2 cannot help: cycle 3 already holds one carry-propagate add and the
+select, and keeping the sum in carry-save form changes what ``pair_q`` holds
+in fold-4 beats, which breaks the rule of the same registers. R2 is dropped.
 
 Ingress
 -------
@@ -803,13 +825,24 @@ Drain, sideband, AXI and the crossings
 --------------------------------------
 
 On 1.1's layout, with the budgets scaled, the drain outputs would keep
-+19.5 ps (from +55.9), ``drain_ready`` to the clock-gate enables would miss
-by 2.8 ps (from +33.6), the clk-to-csr_clk paths would miss by 8.1 ps (from
-+52.5, a scan lockup latch into the CSR's read word through SI) and the
-csr_clk-to-clk paths would keep +5.1 ps (to ``scan_out[11]``). The AXI ports
-lose 54.6 ps of their 600 ps inside and had over 100 ps to spare. The repairs
-of the flow mend these paths at the grade's clock; none needs an RTL
-change.
++19.9 ps (from +55.9), ``drain_ready`` to the clock-gate enables would miss
+by 2.4 ps (from +33.6), the clk-to-csr_clk paths would keep about +22 ps
+(from +52.5: they start at a scan lockup latch that launches on the falling
+edge, so they lose half a core period's 30.3 ps) and the csr_clk-to-clk
+paths would keep +4.8 ps (to ``scan_out[11]``). The AXI ports lose 54.9 ps of
+their 600.3 ps inside and had over 100 ps to spare.
+
+Two kinds of path that the 1,500 MHz plan did not budget limit the grade as
+well. Inputs into clock-gate enables (``psum_valid`` to the S0 gates,
+``drain_ready`` to the drain's gates) see the gate's clock about 150 ps
+before the port registers' mean arrival, against which the budgets count,
+and the enable's setup is 51 to 55 ps at SS: g1 read -32.2 ps in the flow
+for ``psum_valid`` and -8.6 ps for ``drain_ready``. The drain's D1 stage
+(``result_q`` in the lane column to ``shifted_q`` in the drain) and D2
+stage (the shared rounding masks to ``round_up_q``) and the address
+generator were as tight as the loop in 1.1, and g1's five worst ends were
+in the drain, through cells at 174 to 181 ps of slew that its repair left
+in place.
 
 Hold
 ----
@@ -831,14 +864,20 @@ Name  Kind       Change                                      Expected gain
 S1    synthesis  synthesize against the grade's constraints  wider carry networks where the clock
                                                              needs them: about 50 ps on the loop
                                                              and fold adders, for under 1% area
-R1    RTL        take the operand select out of the          the select's fan-out and AND-OR
-                 accumulate loop: the adder forms the        leave the loop, about 40 to 60 ps,
-                 result-plus-addend sum and the other-       for a second 32-bit adder in each
-                 source sum side by side and a 2:1 choice    lane (about 3% more cells)
+R1    RTL        take the operand select out of the          dropped after review: the select-to-
+                 accumulate loop: the adder forms the        result paths, as tight as the loop,
+                 result-plus-addend sum and the other-       keep the fan-out and AND-OR and gain
+                 source sum side by side and a 2:1 choice    a mux
                  by ``select_s5`` picks one
-R2    RTL        the fold's sum of four kept in              cycle 3 loses one adder's worth of
-                 carry-save form from cycle 2 to the         carries' fan-in, about 20 ps, and
-                 lane's addend register                      cycle 2 gains it
+R2    RTL        the fold's sum of four kept in              dropped after review: no shorter, and
+                 carry-save form from cycle 2 to the         ``pair_q`` would hold other values
+                 lane's addend register
+F3    flow       repairs that may spend area on period and   g1's repairs stopped with 6,984 um2
+                 close every end in reach                    free at 1% of period for 2.5% of area
+R3    RTL        a clock gate for each lane where a port     the gate drives one leaf instead of
+                 drives the enable: ``psum_valid`` into the  two levels of tree, so its clock
+                 ingress gates, ``drain_ready`` into the     comes about 80 ps later, nearer the
+                 drain's entry and output gates              port registers' mean; 150 more gates
 F1    floorplan  1.1's floorplan, bank columns and slices    none: the loop and fold paths span a
                  kept                                        few microns, so distance does not
                                                              limit them
@@ -868,7 +907,7 @@ Spare cells of the grade
 
 Functional changes land in the CSR block and the address generator: 1.2's
 fix took nine cells in the CSR block, and left the group nearest it with no
-AOI21. The grade keeps 1.1's grid of 40 groups and adds a larger group at
+AOI21. The grade keeps 1.1's grid of 40 groups and adds two groups beside
 the centre of the cells of each of those two units (`Spare cells`_).
 
 Verification

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # 63.5 ps of slew at TT (p40-23).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -no_inverters -max_skew 30 -sink_clustering_max_diameter 35 {*}[run_hook cts_args]
+  -no_inverters -max_skew 30 -sink_clustering_max_diameter 35
 
 # Bank clocks on the register tree
 #

@@ -62,9 +62,15 @@ set die_height [snap $height 1.08]
 set notch_x [snap [expr {$die_width * (1.0 - $notch_share)}] 1.08]
 set notch_y [snap [expr {$die_height * (1.0 - $notch_share)}] 1.08]
 
-# A drop-in grade keeps the outline of the release it replaces, whatever its netlist's area.
+# A drop-in grade keeps the outline of the release it replaces, whatever its netlist's area. The
+# given sizes are snapped as the derived ones are, so the pins land on the same tracks: a pin
+# halfway between two tracks goes to the one that the rounding of the last bit picks.
 if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
   lassign $::env(FLOORPLAN_OUTLINE) die_width die_height notch_x notch_y
+  set die_width [snap $die_width 1.08]
+  set die_height [snap $die_height 1.08]
+  set notch_x [snap $notch_x 1.08]
+  set notch_y [snap $notch_y 1.08]
 }
 
 initialize_floorplan -site asap7sc7p5t \

@@ -148,8 +148,17 @@ proc add_spare_cells {west_grid south_grid} {
       foreach side {-1 1} {
         set hub_clock [expr {$unit eq "u_csr" && $side < 0 && $csr_clock ne "NULL" ? $csr_clock : $clock}]
         set x [expr {$centre_x + ($side < 0 ? -$width - 0.54 : 0.54)}]
-        add_spare_group $group $x $centre_y $shape $hub_clock
-        puts [format "spares: group %d beside the centre of %s at (%.1f, %.1f)" $group $unit $x $centre_y]
+        set y [expr {min(max($centre_y, $core_bottom + $edge_clearance), $core_top - $edge_clearance - $height)}]
+        set x [expr {min(max($x, $core_left + $edge_clearance), $core_right - $edge_clearance - $width)}]
+        foreach box $macros {
+          lassign $box macro_left macro_bottom macro_right macro_top
+          if {$x < $macro_right + $macro_clearance && $x + $width > $macro_left - $macro_clearance
+              && $y < $macro_top + $macro_clearance && $y + $height > $macro_bottom - $macro_clearance} {
+            set x [expr {$side < 0 ? $macro_left - $macro_clearance - $width : $macro_right + $macro_clearance}]
+          }
+        }
+        add_spare_group $group $x $y $shape $hub_clock
+        puts [format "spares: group %d beside the centre of %s at (%.1f, %.1f)" $group $unit $x $y]
         incr group
       }
     }

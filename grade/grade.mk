@@ -13,10 +13,13 @@ GRADE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 GRADE_PNR_DIR := $(GRADE_DIR)/pnr
 GRADE_NETLIST := $(GRADE_DIR)/synth/acb.v
 
-# The grade's layout settings (specification, section "The 1,650 MHz grade"): 1.1's outline, and
-# repairs that may spend area on period, since the grade has room and a clock to win
+# The grade's layout settings (specification, section "The 1,650 MHz grade"): 1.1's outline,
+# repairs that may spend area on period, since the grade has room and a clock to win, and spare
+# groups at the units where functional fixes land
 GRADE_OUTLINE := 252.72 145.80 126.36 73.44
-GRADE_LAYOUT_SETTINGS := FLOORPLAN_OUTLINE='$(GRADE_OUTLINE)' REPAIR_AREA_PER_PERIOD=10 REPAIR_CLOSE_REACHABLE=1
+GRADE_SPARE_HUBS := u_csr u_layer.u_addrgen
+GRADE_LAYOUT_SETTINGS := FLOORPLAN_OUTLINE='$(GRADE_OUTLINE)' REPAIR_AREA_PER_PERIOD=10 REPAIR_CLOSE_REACHABLE=1 \
+  SPARE_HUBS='$(GRADE_SPARE_HUBS)'
 GRADE_FLOW_SETTINGS = LAYOUT_SETTINGS="$(GRADE_LAYOUT_SETTINGS)"
 
 GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/synth NETLIST=$(GRADE_NETLIST) PNR_DIR=$(GRADE_PNR_DIR) \
@@ -29,3 +32,8 @@ GRADE_STAGES := synth floorplan place place-timing cts route final final-corners
 
 $(GRADE_STAGES:%=grade-%): grade-%: kit
 	$(MAKE) $* $(GRADE_VARS)
+
+# sign-off's early checks on the grade's placed layout
+.PHONY: grade-early
+grade-early: grade-place
+	$(SIGNOFF) run signoff/acb_1650.toml --early $(GRADE_PNR_DIR)/2_3_place.def --out $(GRADE_DIR)/signoff/early -j $(THREADS)

@@ -172,7 +172,7 @@ module acb #(
   end
 
   // bank pairs: clock gates, forwarding controls and fold
-  logic [PAIRS-1:0]       clk_s0;
+  logic [LANES-1:0]       clk_s0;
   logic [PAIRS-1:0]       clk_s1;
   logic [PAIRS-1:0]       clk_s2;
   logic [PAIRS-1:0]       clk_s3;
@@ -199,13 +199,6 @@ module acb #(
   logic [32*LANES-1:0]    result;
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
-    acb_clock_gate u_gate_s0 (
-      .clk         (clk),
-      .enable      (psum_valid),
-      .test_enable (scan_en),
-      .gated_clk   (clk_s0[k])
-    );
-
     acb_clock_gate u_gate_s1 (
       .clk         (clk),
       .enable      (s0_valid),
@@ -307,8 +300,17 @@ module acb #(
 
   // accumulate lanes
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    // Each lane's ingress has a gate of its own, which drives one leaf of the tree, so the gate
+    // sees the clock late enough for psum_valid to reach its enable.
+    acb_clock_gate u_gate_s0 (
+      .clk         (clk),
+      .enable      (psum_valid),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s0[i])
+    );
+
     acb_lane u_lane (
-      .clk_s0      (clk_s0[i/4]),
+      .clk_s0      (clk_s0[i]),
       .clk_s1      (clk_s1[i/4]),
       .clk_s4      (clk_s4[i/4]),
       .clk_s5      (clk_s5[i/4]),

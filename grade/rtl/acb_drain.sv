@@ -259,8 +259,7 @@ module acb_drain #(
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
     logic          d1_clk;
     logic          d2_clk;
-    logic          out_clk;
-    logic [2:0]    entry_clk;
+    logic [3:0]    out_clk;
     logic [127:0]  formatted;
     logic [127:0]  entry [3];
     logic [127:0]  head;
@@ -286,12 +285,6 @@ module acb_drain #(
       .gated_clk   (d2_clk)
     );
 
-    acb_clock_gate u_gate_out (
-      .clk         (clk),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
 
     for (genvar j = 0; j < 4; j++) begin : g_lane
       acb_drain_lane u_drain_lane (
@@ -307,18 +300,23 @@ module acb_drain #(
       );
     end
 
+    // The entries and the output register have a gate for each lane, which drives one leaf of
+    // the tree, so the gate sees the clock late enough for drain_ready to reach its enable.
     for (genvar e = 0; e < 3; e++) begin : g_entry
-      acb_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_load[e]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk[e])
-      );
-
+      logic [3:0]   entry_clk;
       logic [127:0] data_q;
 
-      always_ff @(posedge entry_clk[e]) begin
-        data_q <= formatted;
+      for (genvar j = 0; j < 4; j++) begin : g_lane
+        acb_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (entry_load[e]),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk[j])
+        );
+
+        always @(posedge entry_clk[j]) begin
+          data_q[32*j +: 32] <= formatted[32*j +: 32];
+        end
       end
 
       assign entry[e] = data_q;
@@ -328,8 +326,17 @@ module acb_drain #(
                 | ({128{read_slot_q[1]}} & entry[1])
                 | ({128{read_slot_q[2]}} & entry[2]);
 
-    always_ff @(posedge out_clk) begin
-      out_q <= queue_empty ? formatted : head;
+    for (genvar j = 0; j < 4; j++) begin : g_out_lane
+      acb_clock_gate u_gate_out (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk[j])
+      );
+
+      always @(posedge out_clk[j]) begin
+        out_q[32*j +: 32] <= queue_empty ? formatted[32*j +: 32] : head[32*j +: 32];
+      end
     end
 
     assign drain_data[128*k +: 128] = out_q;
