@@ -131,17 +131,15 @@ $(HANDOFF_DIR)/acb_%.lib: $(HANDOFF_WORK)/router_%.lib $(VIEWS_TOP_DIR)/router_%
 	  --ramp-figures $(VIEWS_TOP_DIR)/ramp_$*.tsv --layout-figures $(VIEWS_TOP_DIR)/layout_$*.tsv \
 	  --sdc $(VIEWS_TOP_SDC) --output $@ | tee $(VIEWS_TOP_DIR)/boundary_$*.txt
 
-# The note names its layout by the DEF's checksum, which stays the same from one checkout to the
-# next, so the committed copy can equal the built one. doc/placement.rst is a copy made on request.
+# The note names its revision, and its layout by the DEF's checksum, which stays the same from one
+# checkout to the next, so the committed copy can equal the built one.
+HANDOFF_REVISION ?= 1.1
 HANDOFF_RUN ?= layout sha256 $(shell sha256sum $(FINAL_DEF) | cut -c1-16)
 
 $(HANDOFF_DIR)/placement.rst: $(FINAL_DEF) flow/placement_note.py flow/defread.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/placement_note.py --def $< --bank-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  --run '$(HANDOFF_RUN)' --output $@
-
-doc/placement.rst: $(HANDOFF_DIR)/placement.rst
-	cp $< $@
+	  --revision '$(HANDOFF_REVISION)' --run '$(HANDOFF_RUN)' --output $@
 
 # Committed copies of the text views, which sign-off compares with the built ones
 HANDOFF_COPIES := acb.lef acb_overlap.lef acb_keepout.tcl acb_ss.lib acb_tt.lib acb_ff.lib placement.rst
