@@ -69,32 +69,41 @@ early-synth: $(NETLIST)
 early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
-# Release 1.1 and revision 1.2: the hand-off views of each final layout, the whole sign-off of
-# each, then the project's own checks, which run even where the command fails. The views come first,
-# as sign-off compares the committed copies with them. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Releases 1.1, 1.2 and 1.3: the layouts of 1.1 and of the grade side by side, 1.2's ECO stage on
+# 1.1, the hand-off views of all three, the whole sign-off of each, and the project's own checks,
+# which run even where the command fails. The views come first, as sign-off compares the committed
+# copies with them. The own checks of 1.1 and 1.2 run beside the grade's sign-off. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: kit synth final eco-synth eco-final
+signoff: kit
 	status=0; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) -j2 final grade-final || status=1; \
+	$(MAKE) eco-synth eco-final || status=1; \
+	$(MAKE) -j3 handoff eco-handoff grade-handoff || status=1; \
 	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/acb_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
-	$(MAKE) -k $(ECO_CHECKS) || status=1; \
+	{ $(MAKE) -k route-gate $(OWN_CHECKS) $(ECO_CHECKS) > $(BUILD)/own_checks.log 2>&1; echo $$? > $(BUILD)/own_checks.status; } & \
+	$(SIGNOFF) run signoff/acb_1650.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait; cat $(BUILD)/own_checks.log; test "$$(cat $(BUILD)/own_checks.status)" = 0 || status=1; \
+	$(MAKE) -k $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
-# continuous integration
+# Continuous integration: the grade's bench, flow to the routed layout and equivalence proof, beside
+# the bench, lock and design checks of every release. 1.1's flow and 1.2's ECO stage run in make signoff.
+.PHONY: ci-layout ci-checks
 ci: tools-check
-	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb.ci -j $(THREADS)
+	$(MAKE) -j2 ci-layout ci-checks
+
+ci-layout: eco-sources
+	$(MAKE) grade-route-gate
+	$(MAKE) grade-equiv
+	$(MAKE) grade-early grade-floorplan-check grade-slices-check
+
+ci-checks: eco-sources
+	$(SIGNOFF) run signoff/acb_1650.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb_1650.ci -j 4
+	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench --out $(BUILD)/signoff/acb.ci -j 4
+	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j 4
 	$(MAKE) model model-faults
-	$(MAKE) route-gate
-	$(MAKE) equiv EQUIV_DESIGN=$(PNR_DIR)/6_final.odb
-	$(MAKE) early
-	$(MAKE) floorplan-check slices-check
-	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j $(THREADS)
-	$(MAKE) eco-bench eco-route eco-equiv eco-slices-check
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR)
@@ -112,3 +121,4 @@ include eco/eco.mk
 
 # release 1.3, the 1,650 MHz grade
 include grade/grade.mk
+include grade/checks.mk

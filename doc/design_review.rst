@@ -352,8 +352,12 @@ flow's final reports of those runs (``runs/``).
      - Both ports are timed against ``clk``, whose 50% is 303 ps, with
        20 ps more setup budget for the skew between the clocks at the
        ports. Paths into ``csr_clk`` flops then carry the crossing's 40 ps
-       and 28 ps of uncertainty, more than 1.1 gave them.
-     - Sign-off's port budget and timing checks of the grade
+       and 28 ps of uncertainty, more than 1.1 gave them. Run g2 showed
+       that timing them from the ``clk`` edge halfway through a
+       ``csr_clk`` period left the CSR block's gate enables +0.9 ps in
+       sign-off; ``csr_rst_n`` changes only at ``csr_clk`` edges, so a
+       multicycle path gives those loads the whole period.
+     - Sign-off's ``sdc``, ``exceptions`` and ``slack`` checks of the grade
    * - G3
      - The grade had no sign-off configuration, so the scan ports had no
        functional budget (1.1's 0.333 ns fails the grade's 303 ps).
@@ -395,9 +399,13 @@ flow's final reports of those runs (``runs/``).
        about 150 ps before the port registers' mean arrival, against which
        the budgets count, and its enable setup is 51 to 55 ps at SS.
      - serious
-     - See the release record: copies of the clock gates, each driving its
-       own leaf, sit later in the tree.
-     - The grade's corner reports and sign-off's ``slack``
+     - R3: ``psum_valid`` and ``drain_ready`` enable a clock gate for each
+       lane (ingress, drain entries, drain output), which drives one leaf
+       and so sees the clock later. Run g2, before R3, was left +1.3 ps on
+       ``drain_ready`` in sign-off. The tree builder's own copies of gates
+       (run g3) made none.
+     - The grade's corner reports and sign-off's ``slack``; the equivalence
+       proof of the grade's netlist against 1.2's RTL
    * - G8
      - Several figures of the plan were off: the clk-to-csr_clk path starts
        at a lockup latch that launches on the falling edge, so it loses

@@ -102,17 +102,15 @@ $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb flow/merge_gds.py
 eco-final: $(ECO_PNR_DIR)/6_final.gds $(FINAL_CORNERS:%=$(ECO_PNR_DIR)/6_final_%.txt)
 
 # Hand-off views of the ECO layout, written by the same rules as 1.1's into a folder of their own
-ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_DATABASE=$(ECO_PNR_DIR)/6_final.odb
+ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_DATABASE=$(ECO_PNR_DIR)/6_final.odb HANDOFF_REVISION=1.2
 
 .PHONY: eco-handoff eco-handoff-copies
 eco-handoff: eco-final
 	$(MAKE) handoff $(ECO_HANDOFF)
 
-# doc/placement.rst follows the newest layout, 1.2's.
 eco-handoff-copies: eco-handoff
 	mkdir -p handoff/1.2
 	cd $(ECO_DIR)/handoff && cp $(HANDOFF_COPIES) $(CURDIR)/handoff/1.2/
-	cp $(ECO_DIR)/handoff/placement.rst doc/placement.rst
 
 # Own checks of the ECO layout, by the rules of 1.1's with the ECO's files
 .PHONY: eco-equiv eco-xcheck eco-scan-sim eco-views-check eco-vt-share eco-outline-test eco-slices-check \

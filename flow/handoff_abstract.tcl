@@ -80,6 +80,47 @@ foreach line $lines {
 }
 puts "handoff: $clipped obstructions clipped at the notch"
 
+# Pin order
+#
+# The writer lists the pins in the database's order, which is another for a layout read back from
+# DEF than for one built from the netlist. Every revision's abstract takes the signal pins by name
+# and then the supply pins, so that a diff of two abstracts shows only what changed.
+set pins [dict create]
+set supplies {}
+set first -1
+set last -1
+set pin ""
+for {set index 0} {$index < [llength $output]} {incr index} {
+  set line [lindex $output $index]
+  if {$pin eq "" && [regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+    if {$first < 0} {
+      set first $index
+    } elseif {$index != $last + 1} {
+      error "handoff: the abstract's pin $name does not follow the pin before it"
+    }
+    set pin $name
+    set start $index
+  } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+    set lines [lrange $output $start $index]
+    dict set pins $pin $lines
+    if {[lsearch -regexp $lines {^\s*USE\s+(POWER|GROUND)\s*;}] >= 0} {
+      lappend supplies $pin
+    }
+    set last $index
+    set pin ""
+  }
+}
+if {$first < 0 || $pin ne ""} {
+  error "handoff: the abstract's pins could not be read"
+}
+set signals [lsort [lmap name [dict keys $pins] {expr {$name in $supplies ? [continue] : $name}}]]
+set ordered {}
+foreach name [concat $signals [lsort $supplies]] {
+  lappend ordered {*}[dict get $pins $name]
+}
+set output [concat [lrange $output 0 [expr {$first - 1}]] $ordered [lrange $output [expr {$last + 1}] end]]
+puts "handoff: [llength $signals] signal and [llength $supplies] supply pins in order"
+
 # Outline
 #
 # OpenROAD's detailed placer keeps cells off a block's OVERLAP shapes alone, where it has them, and
