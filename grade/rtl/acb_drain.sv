@@ -186,7 +186,6 @@ module acb_drain #(
 
   assign queue_empty = (queue_count_q == 2'd0);
   assign queue_full  = (queue_count_q == 2'd3);
-  assign out_load    = (!out_valid_q || drain_ready) && (d2_valid_q || !queue_empty);
   assign queue_pop   = out_valid_q && drain_ready && !queue_empty;
   assign queue_push  = d2_valid_q && out_valid_q && (drain_ready ? !queue_empty : !queue_full);
   assign drop        = d2_valid_q && out_valid_q && queue_full && !drain_ready;
@@ -210,7 +209,19 @@ module acb_drain #(
     end
   end
 
-  assign entry_load = {3{queue_push}} & write_slot_q;
+  // The gates' enables take drain_ready in a last 2:1 choice between terms of registers alone,
+  // because it arrives late in the cycle and the gates see the clock early.
+  logic [2:0] entry_load_ready;
+  logic [2:0] entry_load_held;
+  logic       out_load_ready;
+  logic       out_load_held;
+
+  assign entry_load_ready = {3{d2_valid_q && out_valid_q && !queue_empty}} & write_slot_q;
+  assign entry_load_held  = {3{d2_valid_q && out_valid_q && !queue_full}} & write_slot_q;
+  assign entry_load       = drain_ready ? entry_load_ready : entry_load_held;
+  assign out_load_ready   = d2_valid_q || !queue_empty;
+  assign out_load_held    = !out_valid_q && (d2_valid_q || !queue_empty);
+  assign out_load         = drain_ready ? out_load_ready : out_load_held;
 
   // result tags
   logic       out_tag_clk;
