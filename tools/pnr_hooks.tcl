@@ -33,6 +33,11 @@ proc hook_route {} {
   repair_economy
 }
 
+# A detailed route that is stuck starts again from another seed of the router's own choices.
+proc hook_route_retry_args {call} {
+  return [list -or_seed $call]
+}
+
 # Setup, hold and limits repaired again on extracted wires, at both corners, with the route stage's
 # setup margin and the flow's hold margin in hand, and the changes routed.
 proc hook_routed {} {
