@@ -14,17 +14,30 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set ::routed_setup_margin 14
 run_hook route
 
-# Detailed routing, called again from its own wires while violations are left and the count falls
+# Detailed routing, called again from its own wires while violations are left and the count falls.
+# Where a call leaves as many as the one before, the router is stuck in its own wiring, and the
+# next call gets the hook's options for a new start; a second stuck call ends it.
 proc route_detailed {} {
   set left -1
+  set stuck 0
   for {set call 0} {$call < 4} {incr call} {
-    detailed_route -output_drc $::results/5_route_drc.rpt -verbose 0
+    set options {}
+    if {$stuck} {
+      set options [run_hook route_retry_args $call]
+    }
+    detailed_route -output_drc $::results/5_route_drc.rpt -verbose 0 {*}$options
     set report [open $::results/5_route_drc.rpt]
     set count [regexp -all -line {^\s*violation type} [read $report]]
     close $report
     puts "detailed route: call $call leaves $count violations"
-    if {$count == 0 || ($left >= 0 && $count >= $left)} {
+    if {$count == 0} {
       return $count
+    }
+    if {$left >= 0 && $count >= $left} {
+      if {$stuck} {
+        return $count
+      }
+      set stuck 1
     }
     set left $count
   }

@@ -25,9 +25,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 # Router-specific additions live outside the flow, in the hooks file the make include names.
-proc run_hook {name} {
+proc run_hook {name args} {
   if {[llength [info procs ::hook_$name]]} {
-    ::hook_$name
+    ::hook_$name {*}$args
   }
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
