@@ -184,6 +184,27 @@ proc balance_port_registers {clock window reach} {
       if {$estimate < $cost - 5.0} {
         set cost $estimate
         set best $net
+        set best_pin $load_pin
+      }
+    }
+    if {$best ne "" && [info exists ::env(PORT_SKEW_SETUP_GUARD)] && $::env(PORT_SKEW_SETUP_GUARD) ne ""} {
+      # A grade that runs close to its clock keeps the move only if no path through the register
+      # would fall below the guard: a later clock takes the time from the paths it launches, an
+      # earlier one from the path it captures.
+      set scene [lindex $scenes 0]
+      set delta [expr {[clock_arrival_ps $best_pin $scene] - [clock_arrival_ps $pin $scene]}]
+      set worst ""
+      if {$delta > 0} {
+        set paths [find_timing_paths -path_delay max -scene $scene -from [get_cells $inst_name]]
+      } else {
+        set paths [find_timing_paths -path_delay max -scene $scene -to [get_cells $inst_name]]
+      }
+      foreach path $paths {
+        set worst [get_property $path slack]
+      }
+      if {$worst ne "" && $worst - abs($delta) < $::env(PORT_SKEW_SETUP_GUARD)} {
+        puts [format "port skew: %s stays, since a path through it would keep %.1f ps" $name [expr {$worst - abs($delta)}]]
+        set best ""
       }
     }
     if {$best ne ""} {

@@ -43,3 +43,8 @@ e1-1,2026-12-26,816cec4-dirty,40,final,-46.0,-55.1,6.9,0,,0,35990.4,68085,ECO st
 e1-2,2026-12-26,816cec4,40,final,13.4,0.0,7.1,0,,0,35990.4,68085,ECO stage with the carry into bit 14 and a NOR2 of bits 14 and 15: 9 spare cells and one tie rewired; 26 nets routed alone in 11 s with 0 violations; worst new path 16.7 ps (START_ERRORS enable); layout of release 1.2
 so-8,2026-12-26,816cec4,40,signoff,18.4,0.0,5.5,0,,0,35990.4,68085,first whole sign-off of 1.2 on e1-2 with --record; SIGNOFF PASS (31 checks); 26 nets rerouted; no cell added or moved; clock pins 48.8 ps at TT; drop 1.34%/1.24%; 110.3 mW
 so-9,2026-12-26,ff98795,40,signoff,18.4,0.0,5.5,0,,0,35990.4,68085,release run of 1.2 with 1.1 from a fresh clone beside the locked limits; SIGNOFF PASS acb_eco1 (32 checks; frozen 5/5; 26 nets rerouted; faults 6/6; record 18/18) and acb (31 checks); figures equal to so-8 and so-7
+g1,2026-12-26,f50258e,40,final,-65.3,-2566.0,3.5,0,7944,0,36261.0,70353,grade at 606 ps: 1.2's RTL synthesized at the new clock on 1.1's flow; worst ends in the drain's D1 and D2 stages; die derived 1.08 um taller than 1.1's
+g2,2026-12-26,471854c-dirty,40,final,-26.0,-744.3,3.4,0,8912,0,35990.4,70911,1.1's outline and repairs that spend area on period; functional SS -0.0 ps; sign-off slack +0.9 ps setup and +0.3 ps hold; one pin one track off 1.1's
+g3,2026-12-26,471854c-dirty,40,route,,,,0,7628,135,35990.4,,spare groups at the CSR block and the address generator and the tree builder's gate copies (none made); detailed route stuck at 135 violations
+g4,2026-12-26,437c709,40,route,,,,0,7090,54,35990.4,,a clock gate for each lane behind psum_valid and drain_ready; gates see the clock 40 to 50 ps later; detailed route stuck at 54 violations
+g5,2026-12-26,526e2a1,40,final,-21.3,-184.4,7.2,0,7890,0,35990.4,70729,g4 with drain_ready last in the drain's enables and one more router call when stuck; the last port-register pass moved s0_group[0] to a later leaf: address generator -21.3 ps
