@@ -72,20 +72,23 @@ early: place
 # Releases 1.1, 1.2 and 1.3: the layouts of 1.1 and of the grade side by side, 1.2's ECO stage on
 # 1.1, the hand-off views of all three, the whole sign-off of each, and the project's own checks,
 # which run even where the command fails. The views come first, as sign-off compares the committed
-# copies with them. The own checks of 1.1 and 1.2 run beside the grade's sign-off. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# copies with them. Two sign-offs of four threads run side by side, 1.1's beside the grade's, and
+# 1.2's beside the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 signoff: kit
-	status=0; \
+	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) -j2 final grade-final || status=1; \
 	$(MAKE) eco-synth eco-final || status=1; \
 	$(MAKE) -j3 handoff eco-handoff grade-handoff || status=1; \
-	$(SIGNOFF) run signoff/acb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/acb_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	{ $(MAKE) -k route-gate $(OWN_CHECKS) $(ECO_CHECKS) > $(BUILD)/own_checks.log 2>&1; echo $$? > $(BUILD)/own_checks.status; } & \
-	$(SIGNOFF) run signoff/acb_1650.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait; cat $(BUILD)/own_checks.log; test "$$(cat $(BUILD)/own_checks.status)" = 0 || status=1; \
-	$(MAKE) -k $(GRADE_CHECKS) || status=1; \
+	{ $(SIGNOFF) run signoff/acb.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/acb.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/acb.status; } & \
+	$(SIGNOFF) run signoff/acb_1650.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/acb.log; test "$$(cat $(SIGNOFF_LOGS)/acb.status)" = 0 || status=1; \
+	{ $(MAKE) -j2 -k route-gate $(OWN_CHECKS) $(GRADE_CHECKS) $(ECO_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
+	$(SIGNOFF) run signoff/acb_eco1.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/own_checks.log; test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || status=1; \
 	exit $$status
 
 # Continuous integration: the grade's bench, flow to the routed layout and equivalence proof, beside

@@ -116,11 +116,15 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
 final: $(PNR_DIR)/6_final.gds final-corners
 
 # CI gate on the final layout: router violations, slack at both corners, unrouted nets and
-# supply connections, each failing unless signoff/pending lists it
+# supply connections, each failing unless signoff/pending lists it. With ROUTE_GATE_FUNCTIONAL the
+# slack comes from the corner reports, timed a corner a session with the functional constraints as
+# sign-off times, rather than from the flow's session, which carries the flow's own input margins.
+ROUTE_GATE_FUNCTIONAL ?=
 route-gate: final
 	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/6_final_gate.log flow/route_gate.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/6_final_gate.log; exit 1; }
-	$(PYTHON) flow/route_gate.py $(PNR_DIR)/6_final_timing.txt $(PNR_DIR)/6_final_gate.txt
+	$(PYTHON) flow/route_gate.py $(PNR_DIR)/6_final_timing.txt $(PNR_DIR)/6_final_gate.txt \
+	  $(if $(ROUTE_GATE_FUNCTIONAL),--slow $(PNR_DIR)/6_final_SS.txt --fast $(PNR_DIR)/6_final_FF.txt)
 
 # Hold at the ends next to the ports, the flow's session against the figures of a sign-off timing
 # run on the same layout (SIGNOFF_TIMING names its folder for the functional mode)

@@ -36,6 +36,21 @@ def read_figures(paths):
     return figures
 
 
+def read_corner(path, corner):
+    """Setup and hold of one corner's functional report, as the flow's figures of that corner."""
+    figures = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] in ("setup_wns_ps", "hold_wns_ps"):
+            try:
+                figures[f"{corner}_{words[0]}"] = float(words[1])
+            except ValueError:
+                sys.exit(f"route gate: {path}: '{words[1]}' is not a number")
+    if len(figures) != 2:
+        sys.exit(f"route gate: {path} lacks setup_wns_ps or hold_wns_ps")
+    return figures
+
+
 def pending_keys(path):
     keys = set()
     if path.exists():
@@ -48,10 +63,15 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--slow", help="functional report of the slow corner, in place of the flow's slow figures")
+    parser.add_argument("--fast", help="functional report of the fast corner, in place of the flow's fast figures")
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
 
     figures = read_figures(args.reports)
+    for corner in ("slow", "fast"):
+        if getattr(args, corner):
+            figures.update(read_corner(getattr(args, corner), corner))
     listed = pending_keys(pathlib.Path(args.pending))
     failures = 0
     for name, holds, key in RULES:
