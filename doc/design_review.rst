@@ -435,8 +435,13 @@ flow's final reports of those runs (``runs/``).
        hold cells rose from 1,882 to 2,803, 1,495 of them on psum inputs.
      - moderate
      - The flow's hold margins stay; sign-off's FF hold is read on every
-       grade layout and recorded.
-     - Sign-off's ``slack`` at FF
+       grade layout and recorded. Run g6 passed functional hold but missed
+       shift-mode hold at FF by 8.6 ps from ``csr_rst_n`` to
+       ``u_csr.core_csr_rst_n``: the shift mode times that port against
+       ``csr_clk`` with the crossing's 28 ps, the grade's flow against
+       ``clk``. The route stage's last hold repair also reads the port's
+       hold against ``csr_clk`` (``constraints/acb_1650_route_hold.sdc``).
+     - Sign-off's ``slack`` at FF, in both modes
    * - G12
      - A spare group at the CSR block with its flops on ``clk`` could not
        serve a fix that needs a ``csr_clk`` flop without changing the

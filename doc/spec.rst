@@ -878,6 +878,11 @@ R3    RTL        a clock gate for each lane where a port     the gate drives one
                  drives the enable: ``psum_valid`` into the  two levels of tree, so its clock
                  ingress gates, ``drain_ready`` into the     comes about 80 ps later, nearer the
                  drain's entry and output gates              port registers' mean; 150 more gates
+R4    RTL        ``drain_ready`` as a last 2:1 choice        the inverter, OA331 and AND2 after
+                 between register terms in the drain's       the port, about 50 ps; synthesis
+                 gate enables                                mapped it back to the same cells
+F4    flow       a port register's clock stays where a move  keeps the last pass from leaving a
+                 would leave a path through it under 5 ps    path short with no repair after it
 F1    floorplan  1.1's floorplan, bank columns and slices    none: the loop and fold paths span a
                  kept                                        few microns, so distance does not
                                                              limit them

@@ -29,8 +29,10 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS
 
 FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES) $(HOLD_DELAY_CELLS)$(if $(LAYOUT_SETTINGS), $(LAYOUT_SETTINGS))
 
-# Settings of a grade's layout, as NAME=value words for the stages' environment; none for 1.1.
+# Settings of a grade's layout, as NAME=value words for the stages' environment, and files that
+# they name for the route stage; none for 1.1.
 LAYOUT_SETTINGS ?=
+ROUTE_HOLD_FILES ?=
 FLOW_ENV += $(LAYOUT_SETTINGS)
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -71,7 +73,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 
 $(PNR_DIR)/route.sha: $(PNR_DIR)/cts.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl flow/bank_hold.tcl,$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl flow/bank_hold.tcl $(ROUTE_HOLD_FILES),$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
 	@echo route: $(PNR_DIR)/4_5_route.log

@@ -109,6 +109,10 @@ if {$hold_removed} {
 }
 global_route -start_incremental
 hold_launch_buffers $::hold_margin 40.0
+# constraints that only the last hold repair reads (ROUTE_HOLD_SDC)
+if {[info exists ::env(ROUTE_HOLD_SDC)] && $::env(ROUTE_HOLD_SDC) ne ""} {
+  read_sdc $::env(ROUTE_HOLD_SDC)
+}
 # The port pass moves clock pins after the routed repair, and a scan link whose SI is the first pin
 # after its launching flop has no launch side to pad: the ends left under the margin are padded.
 repair_hold -hold_margin $::hold_margin -setup_margin 5

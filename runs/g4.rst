@@ -1,5 +1,5 @@
-g4 and g5: a clock gate for each lane behind the port-driven enables
-=====================================================================
+g4 to g6: a clock gate for each lane behind the port-driven enables
+====================================================================
 
 g4 gave every lane its own ingress gate (``psum_valid``) and its own gates for the drain's entries
 and output register (``drain_ready``), so each gate drives one leaf. On g4's tree the gates saw the
@@ -29,3 +29,12 @@ Port-register spread at SS                 14.6 ps         23.3 ps
 Gcells over the adjusted capacity          8,912           7,890
 Cells after routing                        70,911          70,729
 =========================================  ==============  ==============
+
+g5's route stage was run again on its tree with the guard (g5r), and the whole flow again from an
+empty folder with the committed settings (g6). g6's routed and final DEFs equal g5r's bit for bit.
+Setup at SS ended at +1.0 ps (functional report) and FF hold at +7.2 ps; the port registers'
+spread at SS is 25.4 ps. Sign-off's ``slack`` and ``electrical`` on g5r passed every item but one:
+hold in the shift mode at FF, -8.6 ps from ``csr_rst_n`` to ``u_csr.core_csr_rst_n``. The shift
+mode times ``csr_rst_n`` against ``csr_clk``, as it is launched, with the crossing's 28 ps of hold
+uncertainty into that core-domain flop, while the grade's flow had timed the port against ``clk``
+(8 ps). The flow's constraints now add the port's hold against ``csr_clk`` as well (g7).
