@@ -49,3 +49,5 @@ g3,2026-12-26,471854c-dirty,40,route,,,,0,7628,135,35990.4,,spare groups at the 
 g4,2026-12-26,437c709,40,route,,,,0,7090,54,35990.4,,a clock gate for each lane behind psum_valid and drain_ready; gates see the clock 40 to 50 ps later; detailed route stuck at 54 violations
 g5,2026-12-26,526e2a1,40,final,-21.3,-184.4,7.2,0,7890,0,35990.4,70729,g4 with drain_ready last in the drain's enables and one more router call when stuck; the last port-register pass moved s0_group[0] to a later leaf: address generator -21.3 ps
 g6,2026-12-26,3806f84,40,final,-10.6,-41.2,7.0,0,7890,0,35990.4,70724,g5 again from an empty folder with the port-register guard: equal to g5r bit for bit; functional SS +1.0 ps; sign-off slack fails shift-mode FF hold -8.6 ps at csr_rst_n to u_csr.core_csr_rst_n
+g7,2026-12-26,3806f84-dirty,40,final,-16.2,,3.2,0,,0,35990.4,,csr_rst_n hold against csr_clk in the flow constraints: every stage re-drawn; loop in lane 23 at -16.2 ps (functional); not kept
+g8,2026-12-26,f5e4dbc,40,final,-10.6,-41.2,7.0,0,7890,0,35990.4,70724,the layout of release 1.3: g6 with csr_rst_n hold against csr_clk in the last hold repair; functional SS +1.0 ps; sign-off setup +3.6 ps and shift-mode FF hold +2.7 ps
