@@ -15,6 +15,23 @@ acb,setup_slack_ns,0.01837
 acb,synth_cells,58190
 acb,timed_endpoints,89502
 acb,wire_length_um,735453
+acb_1650,bench_cycles,3485
+acb_1650,bench_done_latency_cycles,7
+acb_1650,bench_lane_rate,1
+acb_1650,bench_latency_cycles,8
+acb_1650,cell_area_um2,12533.6
+acb_1650,core_area_um2,35990.4
+acb_1650,die_area_um2,36846.6
+acb_1650,excepted_endpoints,268
+acb_1650,exceptions,4
+acb_1650,hold_slack_ns,0.002749
+acb_1650,multicycles,3
+acb_1650,period_ns,0.606061
+acb_1650,power_mw,123.798
+acb_1650,setup_slack_ns,0.003574
+acb_1650,synth_cells,59343
+acb_1650,timed_endpoints,89802
+acb_1650,wire_length_um,742914
 acb_eco1,bench_cycles,3485
 acb_eco1,bench_done_latency_cycles,7
 acb_eco1,bench_lane_rate,1
