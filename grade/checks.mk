@@ -68,10 +68,15 @@ doc/placement.rst: handoff/1.3/placement.rst
 # Checks of the grade's layout
 .PHONY: grade-equiv grade-xcheck grade-scan-sim grade-views-check grade-vt-share grade-outline-test grade-checks
 
-# The grade is proved against 1.2's patched RTL, which ties grade/rtl to 1.2's function.
+# The grade is proved against 1.2's patched RTL in two steps, which ties grade/rtl to 1.2's
+# function: the routed netlist against the grade's RTL, whose synthesis hints fit it, and the
+# grade's synthesized netlist against 1.2's RTL. The routed netlist against 1.2's RTL in one step
+# was still searching after 16 minutes.
 grade-equiv: grade-final eco-sources
-	$(MAKE) equiv EQUIV_DESIGN=$(GRADE_DATABASE) RTL_FILES='$(ECO_RTL_FILES)' \
+	$(MAKE) equiv EQUIV_DESIGN=$(GRADE_DATABASE) RTL_FILES='$(GRADE_RTL_FILES)' \
 	  SYNTH_DIR=$(GRADE_DIR)/synth EQUIV_DIR=$(GRADE_DIR)/equiv
+	$(MAKE) equiv EQUIV_DESIGN=$(GRADE_NETLIST) RTL_FILES='$(ECO_RTL_FILES)' \
+	  SYNTH_DIR=$(GRADE_DIR)/synth EQUIV_DIR=$(GRADE_DIR)/equiv-1.2
 
 grade-xcheck: grade-final
 	$(MAKE) xcheck xcheck-netlist XCHECK_RTL_FILES='$(GRADE_RTL_FILES)' XCHECK_DESIGN=$(GRADE_DATABASE) \
