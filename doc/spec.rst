@@ -677,7 +677,9 @@ The RTL and the outline are frozen as of commit 6e99487, the last change to
 northeast corner, an L of 27,703 um2, filled to 62.0% at the floorplan. The
 layout that first met every sign-off check on this RTL is run p40-6. From
 here on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit, and a change to the outline needs the same.
+test, given in its commit, and a change to the outline needs the same. The
+1,650 MHz grade's sources in ``grade/rtl`` follow the same rule; their two
+changes (R3, R4) came from the grade's timing reports.
 
 The 1,650 MHz grade
 ===================

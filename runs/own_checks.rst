@@ -79,6 +79,15 @@ folder and are not kept.
      - the global router's congestion report
      - a report with one field cut; a missing report; a marker cut short
      - ``cannot read``, ``cannot read ... No such file``, ``the last marker is cut short``, exit 1
+   * - ``route-gate`` with ``ROUTE_GATE_FUNCTIONAL`` (the grade's)
+     - the flow's summary and the functional corner reports of SS and FF
+     - a summary at -10.6 ps of setup; a corner report without its slack lines
+     - ``FAIL slow_setup_wns_ps -10.6`` without the corner reports; ``lacks setup_wns_ps or
+       hold_wns_ps``, exit 1
+   * - ``grade-views-check``, ``grade-outline-test``
+     - the grade's views, timed at 606.061 ps, and its abstract against 1.1's outline
+     - the planted faults of 1.1's rules on the grade's views; g1's abstract, 1.08 um taller
+     - both faults fail; ``252.72 x 146.88 against 145.8``, 136.47 um2 of the shape outside the L
    * - testbench
      - the RTL
      - the STATUS clear acting in both core cycles; S5 or S7 forwarding disabled
@@ -87,7 +96,9 @@ folder and are not kept.
 Sign-off plants five faults of its own in these checks on every release run (``[[fault]]`` in
 ``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
 share pushed to 30%, the notch moved and a bank write three cycles late. The last runs only with
-``--release``, since it runs the bench twice.
+``--release``, since it runs the bench twice. The grade's configuration (``signoff/acb_1650.toml``)
+plants the same four faults of the layout checks in the grade's build folder, a late bank write in
+the grade's RTL and counters that still wrap, six in all.
 
 The reports ``port-hold-gap``, ``port-setup-gap`` and ``power-split`` pass or fail nothing. Each
 stops on a missing file, an end or a line that it can't read: ``power-split`` on a report by
