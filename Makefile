@@ -76,7 +76,7 @@ early: place
 # 1.2's beside the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-signoff: kit
+signoff: kit grade-sources
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) -j2 final grade-final || status=1; \
 	$(MAKE) eco-synth eco-final || status=1; \
@@ -97,12 +97,12 @@ signoff: kit
 ci: tools-check
 	$(MAKE) -j2 ci-layout ci-checks
 
-ci-layout: eco-sources
+ci-layout: eco-sources grade-sources
 	$(MAKE) grade-route-gate
 	$(MAKE) grade-equiv
 	$(MAKE) grade-early grade-floorplan-check grade-slices-check
 
-ci-checks: eco-sources
+ci-checks: eco-sources grade-sources
 	$(SIGNOFF) run signoff/acb_1650.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb_1650.ci -j 4
 	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench --out $(BUILD)/signoff/acb.ci -j 4
 	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j 4

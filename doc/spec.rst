@@ -729,18 +729,22 @@ Sources
 -------
 
 The function is revision 1.2's, bit-exact, with ID 0xACB00228. The grade's
-RTL is a source tree of its own, ``grade/rtl``, which started as a copy of
-1.2's patched RTL (``rtl/`` with ``eco/eco1_rtl.patch`` applied). It is kept
-as plain files rather than as a third patch on top of 1.2's for three
-reasons: the grade has new base layers, so it is the base of the next
-metal-only fixes, which patch it as 1.2's patch does ``rtl/``; the
-restructuring that timing may ask for is a rewrite of whole expressions,
-which reads better as code than as a patch of a patch; and ``rtl/`` and
-``eco/eco1_*.patch`` stay untouched, so 1.1 and 1.2 rebuild bit for bit from
-the same commit. The equivalence checker proves the grade's synthesized and
-routed netlists equal to 1.2's patched RTL, which ties the two trees together
-whatever the grade's text. The testbench is 1.2's (``tb/`` with
-``eco/eco1_tb.patch``), unchanged, run on the grade's RTL and netlists.
+RTL is 1.2's patched RTL (``rtl/`` with ``eco/eco1_rtl.patch`` applied) with
+the grade's own ``acb.sv`` and ``acb_drain.sv`` in place of 1.2's. Only
+these two files are kept in ``grade/rtl``, and the build composes the whole
+tree from them and 1.2's patched copy in the build folder
+(``build/g1650/src/rtl``), so a fix to one of the other nine files is made
+once. The grade's files are kept as plain files rather than as a third patch
+on top of 1.2's for three reasons: the grade has new base layers, so it is
+the base of the next metal-only fixes, which patch it as 1.2's patch does
+``rtl/``; the restructuring that timing may ask for is a rewrite of whole
+expressions, which reads better as code than as a patch of a patch; and
+``rtl/`` and ``eco/eco1_*.patch`` stay untouched, so 1.1 and 1.2 rebuild bit
+for bit from the same commit. The equivalence checker proves the grade's
+synthesized and routed netlists equal to 1.2's patched RTL, which ties the
+two trees together whatever the grade's text. The testbench is 1.2's
+(``tb/`` with ``eco/eco1_tb.patch``), unchanged, run on the grade's RTL and
+netlists.
 
 Synthesis reads the grade's constraints, so the adders' carry networks are
 built for 606 ps rather than 666.7 ps: the synthesis of the flow's first

@@ -2,7 +2,7 @@
 
 GRADE_DATABASE := $(GRADE_PNR_DIR)/6_final.odb
 GRADE_JSON_FIELD = $(PYTHON) -c 'import json, sys; d = json.load(open("$(GRADE_JSON)")); print(eval(sys.argv[1]))'
-GRADE_TB_FILES := $(shell $(GRADE_JSON_FIELD) '" ".join(d["bench"]["files"])')
+GRADE_TB_FILES := $(patsubst build/%,$(BUILD)/%,$(shell $(GRADE_JSON_FIELD) '" ".join(d["bench"]["files"])'))
 GRADE_PERIOD := $(shell $(GRADE_JSON_FIELD) 'd["clocks"][0]["period_ns"]')
 
 # testbench
@@ -18,7 +18,7 @@ $(GRADE_BENCH)/plusargs.txt: $(GRADE_JSON)
 	mkdir -p $(GRADE_BENCH)
 	$(GRADE_JSON_FIELD) '"\n".join(d["bench"]["plusargs"])' > $@
 
-$(GRADE_BENCH)/obj/Vacb_tb: $(ECO_SRC)/applied $(GRADE_RTL_FILES) $(GRADE_JSON)
+$(GRADE_BENCH)/obj/Vacb_tb: $(ECO_SRC)/applied $(GRADE_SRC)/composed $(GRADE_JSON)
 	mkdir -p $(GRADE_BENCH)
 	$(SIM_VERILATOR_CMD) --top-module acb_tb -I$(ECO_SRC)/tb --Mdir $(GRADE_BENCH)/obj $(GRADE_BENCH_SOURCES) \
 		> $(GRADE_BENCH)/build.log 2>&1 || (tail -n 30 $(GRADE_BENCH)/build.log; exit 1)
@@ -72,13 +72,13 @@ doc/placement.rst: handoff/1.3/placement.rst
 # function: the routed netlist against the grade's RTL, whose synthesis hints fit it, and the
 # grade's synthesized netlist against 1.2's RTL. The routed netlist against 1.2's RTL in one step
 # was still searching after 16 minutes.
-grade-equiv: grade-final eco-sources
+grade-equiv: grade-final grade-sources eco-sources
 	$(MAKE) equiv EQUIV_DESIGN=$(GRADE_DATABASE) RTL_FILES='$(GRADE_RTL_FILES)' \
 	  SYNTH_DIR=$(GRADE_DIR)/synth EQUIV_DIR=$(GRADE_DIR)/equiv
 	$(MAKE) equiv EQUIV_DESIGN=$(GRADE_NETLIST) RTL_FILES='$(ECO_RTL_FILES)' \
 	  SYNTH_DIR=$(GRADE_DIR)/synth EQUIV_DIR=$(GRADE_DIR)/equiv-1.2
 
-grade-xcheck: grade-final
+grade-xcheck: grade-final grade-sources
 	$(MAKE) xcheck xcheck-netlist XCHECK_RTL_FILES='$(GRADE_RTL_FILES)' XCHECK_DESIGN=$(GRADE_DATABASE) \
 	  XCHECK_DIR=$(GRADE_DIR)/xcheck
 

@@ -127,7 +127,7 @@ command = "make -o place floorplan-check PNR_DIR=build/g1650/pnr"
 says = "FAIL  floorplan: placement blockage at the die's northeast corner"
 needs = ["build/g1650/pnr/1_floorplan.def", "build/g1650/pnr/2_3_place.def"]
 
-# Faults in the grade's RTL, planted in the copy that the bench compiles
+# Faults in the grade's RTL, planted in the composed copy under the build folder that the bench compiles
 
 # bank write three cycles late, past the bound of eight from the ingress register
 [[fault]]
