@@ -457,3 +457,141 @@ flow's final reports of those runs (``runs/``).
      - Power is measured on every grade layout that goes to sign-off; R1,
        which would have added 40 adders, is dropped.
      - Sign-off's ``power`` of the grade
+
+Release 1.4, the 64-row derivative
+==================================
+
+Before any change to the derivative's RTL or flow, its plan (specification,
+section *The 64-row derivative*) was reviewed by a reviewer who had no part in
+it, against the requirements, the specification, the interface and the
+derivative's locked limits. The reviewer worked a stream to row 63, sums that
+wrap modulo 64 with counts of 64 and strides of 63, writes to the CSR bits
+above a 6-bit field, a count of 128 on 64 rows, the 1.2 counters, each reset
+in mid-traffic, the outline against the floorplan script's own arithmetic, and
+the power goal. Those cases that showed no fault are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The model masks and checks the count fields with the row mask, so at
+       64 rows COUNT0 = 128 becomes 64: COUNT0 = 128, COUNT1 = 2, STRIDE1 = 5
+       puts beat 64 on row 5 instead of row 0.
+     - moderate
+     - The count fields stay 7 bits in the plan, the model, the testbench
+       and the RTL. Only rows, start rows, strides and bases follow
+       ``ROWS``.
+     - The model's self-test at 64 rows, and the case ``r64_mixed``
+       (COUNT0 = 128 with COUNT1 = 2)
+   * - D2
+     - The plan gave COUNT0 = 128 with STRIDE0 = 1 as normal use. On a
+       first pass the second visit of each row overwrites the first, and a
+       last pass drains every row twice, the second result without the
+       first beat's psum.
+     - moderate
+     - The specification states that a loop of more than 64 beats revisits
+       rows within its pass, that the block does not detect it, and what
+       results follow. COUNT0 = 128 with STRIDE0 = 0 is the example of a
+       count of 128.
+     - A directed test of the revisit (first pass on beats 0 to 63, then a
+       middle and a last pass) against the model
+   * - D3
+     - The derived box (245.16 x 141.48 um, 34,685 um2) clears the 35,100 um2
+       limit by less than 1% of the cell area: 107 um2 more cells give
+       246.24 x 142.56 um, 35,104 um2. The notch's x also falls on a half
+       step, where the last bit of a product decides the rounding.
+     - moderate
+     - The outline is derived once from the first synthesized netlist,
+       checked against the limit and frozen as a setting of the
+       derivative's layout.
+     - The floorplan check, which also holds the box to the limit, and
+       sign-off's ``die_area_um2`` goal
+   * - D4
+     - M6 at a 10.8 um pitch crosses a 28 um bank only twice at some
+       heights, leaving both ends of each bank strap unfed for up to
+       10.8 um, about 3.3% of drop by the plan's own scaling, not the 0.8%
+       that it gave. The 64 x 64 has 37 supply bars, not 39.
+     - moderate
+     - The banks stand on a 32.4 um pitch, three M6 pitches, with each
+       rail's first M6 strap about 3.2 um above the bank's bottom edge.
+     - Sign-off's static IR drop for each rail
+   * - D5
+     - The slice script divides the slice by four columns and guards two
+       registers a row. With only the stage columns changed, its step would
+       be 3.94 um while a row of three registers takes 4.05 um, and the
+       registers would be pushed west without a message.
+     - moderate
+     - The step follows from the most columns at one pin group and the
+       most bits that a row faces, and the guard from the registers that a
+       row holds. 1.1's step stays 4.158 um.
+     - The slice check, and 1.1, 1.2 and 1.3 rebuilt bit for bit
+   * - D6
+     - About twenty files beyond those the plan named take the bank's name
+       or LEF: the flow's setup, ECO, report and picture scripts, the
+       floorplan check, the placement note, the GDS merge, synthesis, the
+       four-state and scan simulations, the hand-off rules and the sign-off
+       configurations. The plan had no simulation model of the 64 x 64.
+     - moderate
+     - The plan lists every kind of user. Each takes the bank from the
+       design or by query, and the model of the 64 x 64 stands beside the
+       derivative's patches.
+     - 1.1, 1.2 and 1.3 rebuilt bit for bit, and the derivative's flow
+   * - D7
+     - 1.2's testbench declares ``drain_row`` 7 bits wide, masks strides
+       and bases with 7 bits, expects 0x034 to answer DECERR and ID
+       0xACB00228. On 1.4 the four-state run would see bit 6 undriven, and
+       a write of 0x00FF407F to LOOP_STRIDE would read back 0x003F003F
+       against an expected 0x007F407F.
+     - moderate
+     - The derivative's testbench takes these widths, masks and values from
+       its row count, and reads ID and ROWS as the specification gives them.
+     - The derivative's bench and four-state runs, and the CSR test with
+       0x7F, 0x40 and 0xFF under partial strobes
+   * - D8
+     - 128-row tests alias at 64 rows: bases 0, 40, 80 and 122 become 0,
+       40, 16 and 58, and a stride of 64 becomes 0, so groups share rows and
+       the tests of group separation become tests of sequencer errors. The
+       random workload allows up to 160 rows a pass.
+     - minor
+     - 64-row variants with bases under 64 and disjoint tiles, and the
+       random workload capped at 64 rows a pass.
+     - The derivative's bench
+   * - D9
+     - The interface says that every reset value is 0 except ID, gives the
+       DECERR range as 0x01C and above 0x030, and has no row for 1.3 or 1.4
+       in its table of revisions. It does not say that earlier revisions
+       have no ROWS register, or how a 7-bit value reads back.
+     - minor
+     - *Silkworm-ACB interface* gains the 1.4 column, ROWS, the read-back
+       of the 6-bit fields and the table rows.
+     - The documents, and the CSR test of D7
+   * - D10
+     - Moving both forwarding registers to the ``rdata_out`` rows would put
+       three of the operand select's four sources 7.3 um from the adder and
+       draw the select away from it, on a loop that 1.1 closed with little
+       margin.
+     - minor
+     - The ``rdata_out`` rows take the read-data and ingress registers, and
+       the ``wdata_in`` rows the result and both forwarding registers, so the
+       loop keeps 1.1's arrangement.
+     - Setup of the loop's endpoints in the first placed run and in
+       sign-off at SS
+
+Cases without a fault: a stream to row 63 (every count at 1, and COUNT0 = 128
+with STRIDE0 = 0) keeps valid 6-bit addresses and drains the whole sum;
+BASE = 63, STRIDE0 = 63, STRIDE1 = 1, COUNT0 = 64, COUNT1 = 2 gives rows 63
+down to 0 and then 0, 63 down to 1, and 6-bit additions match the closed form
+for every descriptor; taking the bits above a field as reserved gives the same
+stored value as taking the value modulo 64; every revisit inside one level-0
+loop of 128 beats comes at least four beats apart or at a stride of 0 or 32,
+inside 1.2's forwarding window; the event counters and both resets do not
+depend on the row width; the pin spacing leaves a free track between
+neighbouring pins on every edge; and the 64 x 64's Liberty differs from the
+128 x 64's only in its address width and area, so the 2.0 mW copy and the
+108 to 110 mW estimate stand.

@@ -220,8 +220,8 @@ the response is accepted. Reads and writes proceed independently, one of each
 at a time. A read whose read edge is a write edge returns the old value.
 
 Mapped offsets answer OKAY (2'b00). Any other offset, which is 0x01C and
-every offset above 0x030, answers DECERR (2'b11), reads 0 and ignores the
-write.
+every offset above 0x030 (above 0x034 in 1.4), answers DECERR (2'b11), reads
+0 and ignores the write.
 
 ``irq`` is a ``csr_clk`` register. At every ``csr_clk`` edge it loads the OR of
 the three sticky bits, each ANDed with its enable in IRQ_ENABLE. It rises at
@@ -230,7 +230,8 @@ the first ``csr_clk`` edge after the edge that sets an enabled bit.
 Registers
 =========
 
-All reset values are 0 except ID. Reserved bits read 0 and ignore writes.
+All reset values are 0 except ID and, in 1.4, ROWS. Reserved bits read 0 and
+ignore writes.
 
 ======  ============  =======  ==========  ==========  =====================================
 Offset  Register      Bits     Field       Access      Meaning
@@ -281,7 +282,12 @@ Revision  IDENT     ID          Event counters
 ========  ========  ==========  =====================
 1.1       0xACB001  0xACB00128  wrap from 0xFFFF to 0
 1.2       0xACB002  0xACB00228  stop at 0xFFFF
+1.3       0xACB002  0xACB00228  stop at 0xFFFF
+1.4       0xACB004  0xACB00428  stop at 0xFFFF
 ========  ========  ==========  =====================
+
+Release 1.3 is 1.2's function at 1,650 MHz and reads as 1.2. Release 1.4 is
+the 64-row derivative (`The 64-row derivative`_).
 
 ARMED lives in a core-domain flop. It is set by CTRL.ARM and cleared by an
 accepted start and by ``csr_rst_n``. When AW and W complete their handshakes
@@ -462,3 +468,47 @@ both modes. The block's constraints add those 20 ps to the uncertainty of
 every path between the two clocks, 40 ps for setup and 28 ps for hold, and
 its clock tree balances the two trees at the registers that cross between
 them. Every other path keeps 20 ps and 8 ps.
+
+The 64-row derivative
+=====================
+
+Release 1.4 has 64 rows in each bank and is otherwise revision 1.2 at the
+ports and registers. ``drain_row`` is 6 bits wide, and every row sum of the
+address generator is taken modulo 64. Its registers differ from 1.2's in
+these fields.
+
+======  ============  =======  ==========  ==========  =====================================
+Offset  Register      Bits     Field       Access      Meaning
+======  ============  =======  ==========  ==========  =====================================
+0x000   ID            [31:8]   IDENT       RO          0xACB004, so ID reads 0xACB00428
+0x028   LOOP_COUNT    [6:0]    COUNT0_M1   RW          unchanged: counts of 1 to 128 beats
+0x02C   LOOP_STRIDE   [5:0]    STRIDE0     RW          rows per level-0 step, 0 to 63
+0x02C                 [13:8]   STRIDE1     RW          rows per level-1 step
+0x02C                 [21:16]  STRIDE2     RW          rows per level-2 step
+0x030   BASE          [5:0]    BASE0       RW          base row of group 0, 0 to 63
+0x030                 [13:8]   BASE1       RW          base row of group 1
+0x030                 [21:16]  BASE2       RW          base row of group 2
+0x030                 [29:24]  BASE3       RW          base row of group 3
+0x034   ROWS          [15:0]   ROWS        RO          rows in each bank, 0x40
+======  ============  =======  ==========  ==========  =====================================
+
+In LOOP_STRIDE and BASE, bits 6 and 7 of each byte are reserved. A write
+ignores them and a read returns them as 0, so a stride or base written as a
+7-bit value is kept modulo 64: 0x7F reads back as 0x3F, which still steps one
+row back, and 0x40 reads back as 0. A 128-row driver's stride of 64 therefore
+becomes 0, a stream to one row, and its bases 0, 32, 64 and 96 become 0, 32,
+0 and 32, so two groups share rows. The block does not flag either.
+
+ROWS ignores writes, which answer OKAY and clear nothing. Revisions before 1.4
+have no ROWS register and answer DECERR at 0x034, so a driver reads ID first;
+those revisions have 128 rows.
+
+The loop counts count beats, not rows. COUNT0 = 128 with STRIDE0 = 0 sends
+128 beats to one row, as in 1.2. A loop of more than 64 beats whose strides
+move the row comes back to rows that it visited earlier in the same pass. The
+block does not detect that. A revisit adds to the row's sum unless its beat
+is a first pass (`Result of a beat`_). A last pass does not write, so each of
+its visits drains the sum stored before the pass with its own psum, and the
+later result lacks the earlier visit's psum. A sequencer that sends COUNT0 = 128 with STRIDE0 = 1 must therefore mark
+only the first 64 beats of a tile's first pass as first.
+

@@ -921,6 +921,260 @@ fix took nine cells in the CSR block, and left the group nearest it with no
 AOI21. The grade keeps 1.1's grid of 40 groups and adds two groups beside
 the centre of the cells of each of those two units (`Spare cells`_).
 
+The 64-row derivative
+=====================
+
+Release 1.4 is a new hardened block for the NPU's smaller variant, whose
+matrix cores compute output tiles of at most 64 rows. It keeps the 40 lanes,
+the 1,500 MHz clock, the port budgets and the checks of release 1.1, and
+holds half the running sums in 20 banks of the kit's two-port 64 x 64
+register file (``fakeregfile_64x64``, 8.36 x 28.0 um, 10 KiB in all). It has
+its own outline, pins and hand-off views. Its limits are locked as level
+``acb_r64``.
+
+Function
+--------
+
+The function is revision 1.2's on 64 rows, bit-exact against the reference
+model run with 64 rows. Every row sum is taken modulo 64:
+
+   row = (BASE[g] + i0*STRIDE0 + i1*STRIDE1 + i2*STRIDE2) mod 64
+
+The loop counts stay 1 to 128 and their fields 7 bits wide, because they
+count beats, not rows: COUNT0 = 128 with STRIDE0 = 0 sends 128 beats to one
+row, as in 1.2. A loop of more than 64 beats whose strides move the row
+comes back to rows that it has visited in the same pass. The block does not
+detect that, just as it does not detect two groups that share rows. A
+revisit adds to the row's sum only if its beat is not a first pass. A last
+pass does not write, so each of its visits drains the sum stored before the
+pass with its own psum, and the second result lacks the first visit's psum.
+COUNT0 = 128 with STRIDE0 = 1 on a first pass
+therefore keeps only the second visit's psums, which the array's sequencer
+must avoid, as it must any first pass to an open sum (*Silkworm-ACB
+interface*, section Result of a beat). Lanes, fold, drain
+modes, event counters, resets, the throughput of one psum per lane per cycle,
+the bank-write latency of 6 and the ingress-to-write bound of 8 are 1.2's.
+
+The row count is a parameter, ``ROWS``, of the RTL, the testbench and the
+model, and every row width is derived from it (6 bits at 64 rows). The count
+fields are not row widths and stay 7 bits.
+
+=========================  ================================  ================================
+Item                       1.2                               1.4
+=========================  ================================  ================================
+Banks                      20 x ``fakeregfile_128x64``       20 x ``fakeregfile_64x64``
+Rows, row width            128, 7 bits                       64, 6 bits
+``drain_row``              7 bits                            6 bits
+STRIDE0 to STRIDE2         7 bits, 0 to 127                  6 bits, 0 to 63
+BASE0 to BASE3             7 bits, 0 to 127                  6 bits, 0 to 63
+COUNT0 to COUNT2           1 to 128                          1 to 128, unchanged
+ID                         0xACB00228                        0xACB00428
+ROWS (0x034)               decode error                      reads 64 (0x40)
+=========================  ================================  ================================
+
+In LOOP_STRIDE and BASE, bit 6 and bit 7 of each byte are reserved: a write
+ignores them and a read returns 0. Since only the low six bits are kept, a
+stride or base written as a 7-bit value is taken modulo 64, so a driver that
+writes 127 to step one row back on 128 rows also steps one row back on 64. The
+new read-only register ROWS at 0x034 gives the row count in bits [15:0], and
+a write to it answers OKAY and is ignored, as one to ID is. 0x01C and offsets
+above 0x034 answer DECERR. Earlier revisions have no ROWS register and 128
+rows, so a driver reads ID first. A 128-row driver's values change meaning:
+a stride of 64 becomes 0, a stream to one row, and bases 0, 32, 64 and 96
+become 0, 32, 0 and 32, so two groups share rows. *Silkworm-ACB interface*, section Registers, gives
+the map of each revision.
+
+The address generator keeps its four contexts and its three 7-bit counters,
+and its running row and both start rows become 6-bit registers whose
+additions drop the carry out of bit 5. The CSR block keeps the 7-bit count
+fields and stores six bits of each stride and base byte. The forwarding
+controls compare 6-bit rows, and the drain's row tags lose a bit. About 100
+flops go, 50 of them in the forwarding rows of the ten bank pairs.
+
+Area and outline
+----------------
+
+=======================================================  ======  ==========  ==========
+Item                                                     Count   Each (um2)  Area (um2)
+=======================================================  ======  ==========  ==========
+Scan flops (``SDFHx1``), 1.1 less about 100              20,715  0.3645      7,551
+Other cells, 1.1 less about 150                          37,225  about 0.1   3,760
+Macros, 8.36 x 28.0 um                                   20      234.1       4,682
+Total                                                                        15,993
+Bounding box of an L with a quarter notch, at 62%                            34,390
+Box limit: 1.1's unsnapped box scaled by 16,044/16,980,                      35,100
+and half a 1.08 um step on each side
+=======================================================  ======  ==========  ==========
+
+The floorplan script derives the outline from the netlist's area, as it does
+1.1's: 62% utilization on the L, with the taps' estimate, an aspect ratio of
+about 1.73, a notch of half the width and half the height, and everything
+snapped to 1.08 um. That gives a box of 245.16 x 141.48 um (34,685 um2
+with the taps' estimate) and a notch of about 122 x 70 um, 25% of the box. The
+least height, four stacked 28 um banks, is 119 um and does not bind. The
+margin to the 35,100 um2 limit is small: about 107 um2 more cell area than
+planned gives the next step, 246.24 x 142.56 um, or 35,104 um2, and the
+notch's x falls on a half step, where the last bit of a product picks the
+rounding. The outline is therefore derived once from the first synthesized
+netlist, checked against the limit, and then frozen as the derivative's
+setting, as the 1,650 MHz grade keeps 1.1's. The floorplan check holds the L
+to 62% within two points, the notch to 20 to 30% of the box and the box to
+the limit.
+
+Banks, slices and the drain channel
+-----------------------------------
+
+The banks keep 1.1's order along the L (`Banks and lanes`_): two columns of
+two under the notch, then four rows of four snaking up the west leg, every
+bank upright with its pins facing west. The west leg, about 123 um wide, keeps
+the 16.2 um drain channel beside the notch, so its four columns stand about
+26.5 um apart. The south leg uses the same pitch. Four banks stack to 112 um
+of the west leg's 139 um of rows, leaving about 9 um between banks, and two
+take 56 um of the south leg's 69 um. The banks do not spread over the
+height, as in 1.1, but stand 32.4 um apart, three pitches of the M6 straps,
+with the first M6 strap of each rail about 3.2 um above each bank's bottom
+edge (`Power grid`_). The west stack is 125.2 um high and the south one
+60.4 um, each centred in its leg's rows.
+
+A slice is the column pitch less the bank and its 1.08 um halo, about
+17.0 um, of which about 15.9 um can take registers. The 64 x 64's data pins
+stand 0.096 um apart, so a 0.27 um row faces two or three bits, against two
+on the 128 x 64. 1.1 puts the read-data register in the row of its
+``rdata_out`` pin and the other four stages (result, two forwarding stages,
+ingress) in the row of the ``wdata_in`` pin, which at three bits a row would
+be 12 ``SDFHx1``, 16.2 um, more than the slice. The derivative splits the
+five stages over the two pin groups instead, two and three:
+
+================  ==============  ======  ==========================================
+Stage             Pin row         Column  Reason
+================  ==============  ======  ==========================================
+read data         ``rdata_out``   0       bank output
+ingress           ``rdata_out``   1       the adder's other operand, off the loop
+result            ``wdata_in``    0       bank input, and the loop's register
+forwarding S6     ``wdata_in``    1       operand select, beside the result
+forwarding S7     ``wdata_in``    2       operand select, beside the result
+================  ==============  ======  ==========================================
+
+The accumulate loop (result register, operand select, adder) then sits at
+the ``wdata_in`` rows with three of the select's four sources, as in 1.1,
+where only the read data came from the ``rdata_out`` rows. The ingress
+register moves to the ``rdata_out`` rows. Its path to the result register
+has the same adder but no select, so it can take the 7.3 um between the pin
+groups. Moving S6 and S7 to the ``rdata_out`` rows instead would draw the
+select away from the adder and lengthen the loop.
+
+The columns stand 5.29 um apart, a third of the register room, so a row of
+three bits (4.05 um) fits each column with 1.2 um between columns. Each
+lane's bits keep their pins' order, so the ingress pins, registers and bank
+pins still run in one order. The registers of bit b at the two pin groups
+stand 7.3 um apart, against 9.5 um on the 128 x 64. The stage columns become
+a setting of the slice script, and its column step follows from the most
+columns at one pin group and the most bits that a row faces, so that its
+default keeps 1.1's step of 4.158 um exactly and its guard fails a step that
+cannot hold a row's registers.
+
+Pins
+----
+
+The pins keep 1.1's edges, layers and order, and 1.1's scripts place them
+from the outline.
+
+===========  ==============================================  =========  ==============
+Edge         Pins                                            Length     Spacing
+===========  ==============================================  =========  ==============
+West         ``psum_*``, 1,285 pins                          about 139  about 0.108 um
+Notch west   16 lanes of ``drain_data``, 512 pins            about 68   about 0.133 um
+Notch south  24 lanes of ``drain_data`` and the drain        about 120  about 0.154 um
+             controls, 778 pins
+South        clocks, resets, ``layer_*``, ``irq``,           about 245  0.576 um
+             ``axil_*``, ``scan_*``, 138 pins
+===========  ==============================================  =========  ==============
+
+The west edge has about 2,900 M4 tracks for its 1,285 pins, and the notch
+edges about 1,420 M4 and 2,500 M5 tracks, so every pin keeps a free track on
+each side, as in 1.1.
+
+Power grid
+----------
+
+The grid is 1.1's (`Power grid and layers`_). The 64 x 64 has 37 supply bars
+on M4, 18 VDD and 19 VSS, alternating 0.768 um apart, and the bank grid's M5
+straps at 1.728 um cross them all. M6 crosses a 28 um bank at a 10.8 um
+pitch two or three times, depending on the bank's height. With two, both
+ends of each M5 strap hang unfed for up to 10.8 um, and a cantilever of
+length a drops as a fed span of 2a: 6.6% x (21.6/33.6)^2 x 33.6/28, or 3.3%,
+scaling 1.1's figure for a strap fed at its ends, where the bank draws its
+2.0 mW over 28 um rather than 33.6. The banks therefore stand on a 32.4 um
+pitch with each rail's first M6 strap about 3.2 um above the bank's bottom,
+so that every bank has three crossings of each rail and at most 3.2 um
+unfed at each end. A fed span of 10.8 um then drops about 6.6% x
+(10.8/33.6)^2 x 33.6/28, or 0.8%. The block is narrower, so M9 carries about
+22 straps a rail.
+
+Scripts and the bank
+--------------------
+
+Every script that named the 128 x 64 takes the bank from the design. Make
+passes the design file's macro name to synthesis and the flow, which read its
+LEF, copy its Liberty with the 2.0 mW energies, and merge it into the GDS as
+an empty cell. The floorplan, macro, slice, tree, hold, grid, ECO, report and
+picture scripts find the bank instances as the netlist's block instances and
+read the bank's size from its master. The floorplan check, the placement
+note and the threshold-voltage share take the bank's name as an argument,
+and the constraints match the bank's Liberty cell by pattern. The hand-off,
+scan and four-state simulations take the bank's simulation model from the
+design. For 1.1, 1.2 and 1.3 each of these gives what the name did, and their
+netlists and final layouts must rebuild bit for bit.
+
+Timing budgets
+--------------
+
+The clocks, uncertainties, derates and port budgets are 1.1's. The 64 x 64's
+timing arcs equal the 128 x 64's in the kit's Liberty, so the bank's read
+and write paths are unchanged. The forwarding loop (result register, operand
+select, adder) and the fold do not carry rows, so their budgets at SS
+(`Forwarding window`_, `Fold`_) stand. The row compares in S3 lose a bit,
+and the row additions in the address generator shorten by one carry, so both
+gain a few picoseconds. The west edge is 4 um shorter and the south leg's
+banks 7 um nearer the west edge, so the ingress paths keep their 300 ps
+budget with at least 1.1's margin.
+
+Cells, power and energy per psum
+--------------------------------
+
+Synthesis is expected to give about 58,000 standard cells, and the placed
+count 1.1's within 1%. Power at the workload (TT) counts each bank at 2.0 mW,
+as for the 128 x 64, from a build-time copy of the 64 x 64's Liberty with its
+energies set to give that figure. The kit's own view charges 1.345 pJ an edge,
+about 9.6 mW a bank. The logic is 1.1's, less about 100 flops, and the wires
+are a few percent shorter, so the expected power is 108 to 110 mW, against
+the limit of 114 mW (1.1's 110.3 mW and the 3.4 mW spread between three
+layouts of one RTL). Energy per psum is the workload's power over 40 psums a
+cycle at 1.5 GHz, about 1.82 pJ, against 1.1's 1.84 pJ. Every power figure of
+the derivative is an estimate, since neither bank has a characterised power
+figure.
+
+Spare cells of the derivative
+-----------------------------
+
+The derivative carries 1.1's grid of 40 groups, placed by the same script
+over its smaller L, and the 1,650 MHz grade's four groups beside the centres
+of ``u_csr`` (``spare_g40`` with ``csr_clk`` flops, and ``spare_g41``) and
+``u_layer.u_addrgen`` (``spare_g42``, ``spare_g43``), where a later change of
+count, wrap or field width would land.
+
+Sources and builds
+------------------
+
+The derivative's RTL and testbench are patches on 1.2's patched copies, which
+make applies in the build folder, and its design file lists the composed
+files. The bank's simulation model for 64 rows stands beside the patches,
+since the kit's model has other ports. The model takes the row count as an
+argument. New test inputs for 64
+rows stand in ``tests/cases`` beside the 128-row cases. The derivative's bench
+runs the sustained same-address workload, whose activity gives the power.
+The equivalence checker proves its routed netlist equal to its RTL.
+
 Verification
 ============
 
