@@ -33,15 +33,19 @@ define write_stamp
 @echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
 endef
 
-# bank macro Liberty with the specified power
+# The bank macro, its simulation model, and a copy of its Liberty with the specified power. A
+# derivative names its own bank on make's command line.
+BANK_MACRO ?= fakeregfile_128x64
+BANK_MODEL ?= tb/fakeregfile_128x64.sv
+export BANK_MACRO
 KIT_DIR := $(BUILD)/kit
-MACRO_LIB := $(KIT_DIR)/fakeregfile_128x64.lib
-MACRO_LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIB := $(KIT_DIR)/$(BANK_MACRO).lib
+MACRO_LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(BANK_MACRO).lib
 
-$(KIT_DIR)/inputs.sha: FORCE
+$(KIT_DIR)/$(BANK_MACRO).sha: FORCE
 	$(call write_stamp,$(call hash_of,flow/macro_power_lib.py $(MACRO_LIB_SOURCE)))
 
-$(MACRO_LIB): $(KIT_DIR)/inputs.sha
+$(MACRO_LIB): $(KIT_DIR)/$(BANK_MACRO).sha
 	$(PYTHON) flow/macro_power_lib.py --source $(MACRO_LIB_SOURCE) --output $@
 
 kit: $(MACRO_LIB)

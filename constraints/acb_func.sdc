@@ -17,8 +17,8 @@ set_clock_uncertainty -from csr_clk -to clk -hold 28
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 # The bank macro has a typical view only, so it gets twice the derate at every corner.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # scan held off
 # scan_en is 0 in functional operation. The shift mode times the chains with it at 1.

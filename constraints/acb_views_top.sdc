@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 # In the flat top the bank gets the block's double derate, as in the block's functional constraints.
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-set bank [get_lib_cells -quiet */fakeregfile_128x64]
+set bank [get_lib_cells -quiet */fakeregfile_*]
 if {[llength $bank]} {
   set_timing_derate -early -cell_delay 0.90 $bank
   set_timing_derate -late -cell_delay 1.10 $bank

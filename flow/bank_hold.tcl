@@ -4,7 +4,7 @@
 # pins get that much more hold uncertainty on routed wires.
 set ::bank_hold_margin 6
 proc bank_hold_margin {} {
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] \
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_MACRO)" *] \
               -filter "name == wclk || name == rclk"]
   if {[llength $pins] != 40} {
     error "bank hold margin: [llength $pins] bank clock pins, not 40"

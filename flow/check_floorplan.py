@@ -16,7 +16,6 @@ NOTCH_SHARE = (20.0, 30.0)
 SIGNAL_TOP = 7
 SUPPLY_TOP = 9
 CHAIN_SPREAD = 0.10
-BANK = "fakeregfile_128x64"
 EDGE = 0.05
 
 
@@ -77,13 +76,15 @@ def cell_area(design, cells, placed_only):
     return total
 
 
-def check_outline(check, name, design, cells, start):
+def check_outline(check, name, design, cells, start, box_limit=None):
     x1, y1, x2, y2 = design.die
+    box_area = (x2 - x1) * (y2 - y1)
+    if box_limit is not None:
+        check.expect(box_area <= box_limit, f"{name}: bounding box {box_area:.1f} um2 (limit {box_limit:.0f})")
     notch = notch_of(design)
     check.expect(notch is not None, f"{name}: placement blockage at the die's northeast corner")
     if notch is None:
         return None
-    box_area = (x2 - x1) * (y2 - y1)
     notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1])
     share = 100.0 * notch_area / box_area
     check.expect(NOTCH_SHARE[0] <= share <= NOTCH_SHARE[1],
@@ -158,8 +159,8 @@ def check_pins(check, name, design, notch):
     check.expect(bool(lanes) and ordered, f"{name}: psum_data bits rise from south to north in lane order")
 
 
-def check_macros(check, name, design):
-    banks = {n: c for n, c in design.components.items() if c["master"] == BANK}
+def check_macros(check, name, design, bank):
+    banks = {n: c for n, c in design.components.items() if c["master"] == bank}
     facing = [n for n, c in banks.items() if c["orient"] not in ("N", "FS")]
     fixed = [n for n, c in banks.items() if c["status"] != "FIXED"]
     check.expect(bool(banks) and not facing, f"{name}: {len(banks)} banks with their pins facing west")
@@ -265,22 +266,24 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="platform LEF folder")
     parser.add_argument("--flow-dir", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--scan-chains", type=int, default=12)
+    parser.add_argument("--bank", required=True, help="bank macro name")
+    parser.add_argument("--box-limit", type=float, help="largest bounding box in um2")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")) + \
-        [os.path.join(args.lef_dir, BANK + ".lef")]
+        [os.path.join(args.lef_dir, args.bank + ".lef")]
     cells = lef_cells(lefs)
     check = Check()
 
     start = Def(args.floorplan)
-    notch = check_outline(check, "floorplan", start, cells, start=True)
+    notch = check_outline(check, "floorplan", start, cells, start=True, box_limit=args.box_limit)
     placed = Def(args.placed)
     placed_notch = check_outline(check, "placed", placed, cells, start=False)
     if notch and placed_notch:
         check.expect(notch == placed_notch, "placed: notch unchanged since the floorplan")
         check_keepouts(check, "placed", placed, cells, placed_notch)
         check_pins(check, "placed", placed, placed_notch)
-    check_macros(check, "placed", placed)
+    check_macros(check, "placed", placed, args.bank)
     check_layers(check, "placed", placed, args.flow_dir)
     check_chains(check, "placed", placed, cells, args.scan_chains)
 

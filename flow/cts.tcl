@@ -15,7 +15,7 @@ run_hook cts
 # leave their nets here and join the register tree once it stands.
 set bank_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {rclk wclk} {
@@ -66,7 +66,7 @@ proc leaf_buffers {net} {
 set bank_buffers 0
 set bank_drivers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pins {}
@@ -144,9 +144,13 @@ proc net_driver {net} {
 # write and address paths keep ample setup. A bank outside 25 ps of that moves its buffer one
 # level up or down the tree, and the arrivals are measured again.
 set_propagated_clock [all_clocks]
+set bank_cells {}
+foreach cell [get_cells -filter "ref_name == $::env(BANK_MACRO)" *] {
+  dict set bank_cells [get_full_name $cell] 1
+}
 set register_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match *.u_bank.u_bank/* [get_full_name $pin]]} {
+  if {![dict exists $bank_cells [get_full_name [get_cells -of_objects $pin]]]} {
     lappend register_pins $pin
   }
 }

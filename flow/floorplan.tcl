@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set bank_master $master
     continue
   }
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
@@ -35,7 +36,7 @@ set utilization 0.62
 set aspect [expr {245.0 / 142.0}]
 set notch_share 0.5
 set margin 1.08
-set bank_height 33.6
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_gap_least 1.35
 set tap_distance 20.0
 set tap_area [expr {0.108 * $row_height}]

@@ -25,7 +25,7 @@ HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
   NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
-  FAST_LIB_FILES='$(PNR_FAST_LIB_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS)
+  FAST_LIB_FILES='$(PNR_FAST_LIB_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS) BANK_MACRO=$(BANK_MACRO)
 
 FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES) $(HOLD_DELAY_CELLS)$(if $(LAYOUT_SETTINGS), $(LAYOUT_SETTINGS))
 
@@ -103,7 +103,7 @@ final-corners: $(FINAL_CORNERS:%=$(PNR_DIR)/6_final_%.txt)
 
 FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+  $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
 FINAL_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The bank has no layout in the kit and stays an empty cell of its LEF's name.
@@ -111,7 +111,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
 	@echo gds: $(PNR_DIR)/6_final_gds.log
 	@klayout -zz -r flow/merge_gds.py -rd design=$(PNR_DIR)/6_final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(FINAL_LEFS))' \
-	  -rd cells='$(FINAL_CELL_GDS)' -rd top=acb -rd allow_empty=fakeregfile_128x64 \
+	  -rd cells='$(FINAL_CELL_GDS)' -rd top=acb -rd allow_empty=$(BANK_MACRO) \
 	  > $(PNR_DIR)/6_final_gds.log 2>&1 || { cat $(PNR_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PNR_DIR)/6_final_gds.log
 
@@ -168,7 +168,7 @@ $(PNR_DIR)/2_3_place_timing.txt: $(PNR_DIR)/2_3_place.odb flow/timing_report.tcl
 # own checks of the placed design
 floorplan-check: place
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	  --lef-dir $(PLATFORM_DIR)/lef --scan-chains 12
+	  --lef-dir $(PLATFORM_DIR)/lef --scan-chains 12 --bank $(BANK_MACRO)$(if $(BOX_LIMIT), --box-limit $(BOX_LIMIT))
 
 # The datapath registers are held to their sites on the routed layout.
 slices-check: route
@@ -180,15 +180,15 @@ OWN_CHECKS += floorplan-check slices-check
 PICTURE := openroad -no_splash -exit
 
 placed-picture: place
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PNR_DIR)/placed_full.png PICTURE_WIDTH=1200 \
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_MACRO=$(BANK_MACRO) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PNR_DIR)/placed_full.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 	convert $(PNR_DIR)/placed_full.png -resize 600x -colors 32 runs/placed.png
 
 # The viewer leaves out cells that are small on screen, so the picture is drawn at twice its
 # width and scaled down.
 layout-picture: final
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(PNR_DIR)/layout_full.png PICTURE_WIDTH=1200 \
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_MACRO=$(BANK_MACRO) PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(PNR_DIR)/layout_full.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
-	convert $(PNR_DIR)/layout_full.png -resize 600x -colors 32 runs/layout.png
+	convert $(PNR_DIR)/layout_full.png -resize 600x -colors 32 runs/$(PICTURE_PREFIX)layout.png
 
 -include flow/pictures.mk

@@ -53,7 +53,7 @@ proc hold_buffer_class {inst} {
   if {"bank" in $loads} {
     return bank_pins
   }
-  if {$driver eq "cell:fakeregfile_128x64"} {
+  if {$driver eq "cell:$::env(BANK_MACRO)"} {
     return bank_outputs
   }
   if {[string match port:psum_* $driver]} {

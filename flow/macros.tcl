@@ -6,13 +6,13 @@
 # side by side or stacked. Every bank faces west, with its slice of two lanes just west of
 # it, so each column is a slice followed by its bank.
 
-set bank_width 8.36
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_rows_west 4
 set south_banks 4
 
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {[[$inst getMaster] isBlock]} {
     regexp {(\d+)} [$inst getName] -> index
     dict set banks $index $inst
   }
@@ -37,8 +37,38 @@ proc bank_rows_y {bottom top count} {
   }
   return $places
 }
-set west_y [bank_rows_y $core_bottom $core_top $bank_rows_west]
-set south_y [bank_rows_y $core_bottom [expr {$notch_y - $margin}] 2]
+
+# Banks shorter than three M6 pitches get three crossings of each rail only at some heights, so
+# with BANK_PITCH set they stack at that pitch, centred in the leg, with the first M6 strap
+# BANK_FEED above each bank's bottom edge, or as near it as the leg allows. Between 0.5 and
+# 5.9 um every bank has three crossings of both rails. The strap grid is power.tcl's (10.8 um
+# from 2.7 um).
+proc bank_rows_fed {bottom top count} {
+  set pitch $::env(BANK_PITCH)
+  set strap_pitch 10.8
+  set first_strap [expr {$::core_bottom + 2.7}]
+  set stack [expr {($count - 1) * $pitch + $::bank_height}]
+  set centred [expr {($bottom + $top - $stack) / 2}]
+  set steps [expr {round(($centred + $::env(BANK_FEED) - $first_strap) / $strap_pitch)}]
+  set lowest [expr {$first_strap + $steps * $strap_pitch - $::env(BANK_FEED)}]
+  set lowest [expr {min(max($lowest, $bottom), $top - $stack)}]
+  set feed [expr {fmod($first_strap - $lowest + 10 * $strap_pitch, $strap_pitch)}]
+  if {$lowest < $bottom || $feed < 0.5 || $feed > 5.9} {
+    error "macros: a stack of $count banks at $pitch um between $bottom and $top has its first strap $feed um up"
+  }
+  set places {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend places [expr {floor(($lowest + $i * $pitch) / $::row_height) * $::row_height}]
+  }
+  return $places
+}
+if {[info exists ::env(BANK_PITCH)] && $::env(BANK_PITCH) ne ""} {
+  set row_places bank_rows_fed
+} else {
+  set row_places bank_rows_y
+}
+set west_y [$row_places $core_bottom $core_top $bank_rows_west]
+set south_y [$row_places $core_bottom [expr {$notch_y - $margin}] 2]
 
 # Banks flush against the core edge leave no short rows that would get no tap.
 set bank_slot {}

@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/$::env(BANK_MACRO).lef
 read_def $::env(PICTURE_DEF)
 
 # By default cells and the top supply layers only, so the banks, the slices and the notch stand out

@@ -1,6 +1,7 @@
 # Pictures of the layout by unit and by global-route congestion
 
 PICTURE_DIR := $(BUILD)/pictures
+PICTURE_PREFIX ?=
 PICTURE_WIDTH := 1200
 CONGESTION_REPORT := $(PNR_DIR)/4_congestion_repair.rpt
 
@@ -23,15 +24,15 @@ $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/congestion_small.png &: $(PNR_DIR)/
 	  --lef $(FINAL_LEFS) --out $(PICTURE_DIR)/congestion.png 2400 \
 	  --out $(PICTURE_DIR)/congestion_small.png $(PICTURE_WIDTH) > $(PICTURE_DIR)/congestion.log
 
-runs/units.png: $(PICTURE_DIR)/units_small.png
+runs/$(PICTURE_PREFIX)units.png: $(PICTURE_DIR)/units_small.png
 	convert $< +dither -colors 32 -define png:exclude-chunks=date,time $@
 
-runs/congestion.png: $(PICTURE_DIR)/congestion_small.png
+runs/$(PICTURE_PREFIX)congestion.png: $(PICTURE_DIR)/congestion_small.png
 	convert $< +dither -colors 32 -define png:exclude-chunks=date,time $@
 
-unit-picture: runs/units.png
+unit-picture: runs/$(PICTURE_PREFIX)units.png
 
-congestion-picture: runs/congestion.png
+congestion-picture: runs/$(PICTURE_PREFIX)congestion.png
 
 # ECO close-up
 .PHONY: eco-picture

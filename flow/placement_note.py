@@ -9,7 +9,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from defread import Def, lef_cells  # noqa: E402
 
-BANK_MASTER = "fakeregfile_128x64"
 BITS_PER_LANE = 32
 LANES_PER_BANK = 2
 SPARE_CELLS = ["INV", "NAND2", "NOR2", "AOI21", "AOI22", "AO22", "SDFH", "TIELO"]
@@ -120,11 +119,14 @@ def main():
     if len(layout.blockages) != 1:
         raise SystemExit(f"placement-note: expected one notch blockage, found {len(layout.blockages)}")
     notch = layout.blockages[0]
-    bank_size = lef_cells([args.bank_lef])[BANK_MASTER]
+    bank_cells = lef_cells([args.bank_lef])
+    if len(bank_cells) != 1:
+        raise SystemExit(f"placement-note: {args.bank_lef} holds {len(bank_cells)} macros, not one")
+    bank_master, bank_size = next(iter(bank_cells.items()))
 
     banks = {}
     for name, component in layout.components.items():
-        if component["master"] == BANK_MASTER:
+        if component["master"] == bank_master:
             index = re.search(r"g_bank\[(\d+)\]", name)
             if not index:
                 raise SystemExit(f"placement-note: bank {name} has no index")

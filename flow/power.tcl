@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 #
 # The macros' supply pins are M4 bars across their width: M5 straps over each bank join
 # them and meet the M6 straps of the core grid.
-define_pdn_grid -name bank -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {1.08 0.54}
+define_pdn_grid -name bank -macro -cells $::env(BANK_MACRO) -voltage_domains CORE -halo {1.08 0.54}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.6
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}

@@ -15,11 +15,20 @@ set slice_stages {
   s7      {^g_lane\[(\d+)\]\.u_lane\.forward_s7_q\[(\d+)\]}
 }
 
-# Column of each stage counted west from the bank, and the bank pin whose row it takes
+# Column of each stage counted west from the bank, and the bank pin whose row it takes. A bank
+# with denser pins faces more bits a row, and SLICE_COLUMNS then spreads the stages over both pin
+# groups as "stage pin column ...".
 set stage_column {read 0 result 0 s6 1 s7 2 ingress 3}
 set stage_pin {read rdata_out result wdata_in s6 wdata_in s7 wdata_in ingress wdata_in}
+if {[info exists ::env(SLICE_COLUMNS)] && $::env(SLICE_COLUMNS) ne ""} {
+  set stage_column {}
+  set stage_pin {}
+  foreach {stage pin column} $::env(SLICE_COLUMNS) {
+    dict set stage_pin $stage $pin
+    dict set stage_column $stage $column
+  }
+}
 
-set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 proc pin_offset {name} {
   set box [[lindex [[$::bank_master findMTerm $name] getMPins] 0] getBBox]
   return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -66,11 +75,19 @@ proc free_x {y x width} {
 # The columns share the slice with the lane logic that global placement puts between them.
 set slice_width [expr {$column_pitch - $bank_width - 1.08}]
 set register_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
-set pair_width [expr {2 * [ord::dbu_to_microns $register_width]}]
-set column_step [expr {min(2 * $pair_width, ($slice_width - 1.08) / 4)}]
+set pin_pitch [expr {abs([pin_offset rdata_out\[1\]] - [pin_offset rdata_out\[0\]])}]
+set row_bits [expr {int(ceil($row_height / $pin_pitch))}]
+set row_width [expr {$row_bits * [ord::dbu_to_microns $register_width]}]
+set columns 0
+foreach pin [lsort -unique [dict values $stage_pin]] {
+  set stages [dict keys [dict filter $stage_pin value $pin]]
+  set count [llength [lsort -unique [lmap stage $stages {dict get $stage_column $stage}]]]
+  set columns [expr {max($columns, $count)}]
+}
+set column_step [expr {min(2 * $row_width, ($slice_width - 1.08) / $columns)}]
 set column_step [expr {floor($column_step / $site_width) * $site_width}]
-if {$column_step < $pair_width} {
-  error "slices: a slice of [format %.1f $slice_width] um has no room for four register columns"
+if {$column_step < $row_width} {
+  error "slices: a slice of [format %.1f $slice_width] um has no room for $columns columns of $row_bits registers a row"
 }
 
 set report [open $results/slices.sites w]
