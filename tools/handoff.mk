@@ -138,7 +138,7 @@ HANDOFF_RUN ?= layout sha256 $(shell sha256sum $(FINAL_DEF) | cut -c1-16)
 
 $(HANDOFF_DIR)/placement.rst: $(FINAL_DEF) flow/placement_note.py flow/defread.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/placement_note.py --def $< --bank-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	$(PYTHON) flow/placement_note.py --def $< --bank-lef $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef \
 	  --revision '$(HANDOFF_REVISION)' --run '$(HANDOFF_RUN)' --output $@
 
 # Committed copies of the text views, which sign-off compares with the built ones
@@ -349,4 +349,4 @@ VT_CAP_PERCENT ?= 25
 OWN_CHECKS += vt-share
 
 vt-share: $(HANDOFF_DIR)/acb.v
-	$(PYTHON) flow/vt_share.py --netlist $< --macros fakeregfile_128x64 --cap-percent $(VT_CAP_PERCENT)
+	$(PYTHON) flow/vt_share.py --netlist $< --macros $(BANK_MACRO) --cap-percent $(VT_CAP_PERCENT)

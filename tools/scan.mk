@@ -20,7 +20,7 @@ scan-sim: $(XCHECK_CELLS)
 	@test $$(awk '$$2 > 0' $(SCAN_DIR)/chains.txt | wc -l) -eq 12 || { echo "scan-sim: $(SCAN_RECORD) lists no 12 chains"; exit 1; }
 
 	$(call layout_netlist,$(SCAN_DATABASE),$(SCAN_DIR)/netlist.v)
-	$(SCAN_SIM) -nospecify $(SCAN_DIR)/netlist.v $(XCHECK_CELLS) tb/fakeregfile_128x64.sv tb/acb_scan_tb.sv \
+	$(SCAN_SIM) -nospecify $(SCAN_DIR)/netlist.v $(XCHECK_CELLS) $(BANK_MODEL) tb/acb_scan_tb.sv \
 	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/sim.log 2>&1; \
 	  status=$$?; \
 	  grep -h "^SCAN\|ERROR\|FATAL" $(SCAN_DIR)/sim.log | head -n 30; \

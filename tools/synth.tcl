@@ -13,14 +13,15 @@ foreach vt {LVT SLVT} {
         read_liberty [glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-read_liberty build/kit/fakeregfile_128x64.lib
+set bank $env(BANK_MACRO)
+read_liberty build/kit/$bank.lib
 
 # wires of the process for the estimate
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/$bank.lef
 
 # The scan swap replaces DFFHQNx1 by SDFHx1, so every flop must map to DFFHQNx1 (LVT).
 # Cells without that twin are barred: Q-output and falling-edge flops, other sizes, set/reset flops, latches.
@@ -68,7 +69,7 @@ foreach cell [get_cells *] {
     incr total
     if {[string match DFF* $master] || [string match SDF* $master]} { incr flops }
     if {[string match *_SL $master]} { incr slvt }
-    if {$master eq "fakeregfile_128x64"} { incr macros }
+    if {$master eq $bank} { incr macros }
 }
 set standard [expr {$total - $macros}]
 set share [expr {double($slvt) / $standard}]

@@ -28,7 +28,7 @@ OWN_CHECKS += xcheck xcheck-netlist
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	$(XCHECK_SIM) $(XCHECK_RTL_FILES) tb/kit_cells.sv tb/fakeregfile_128x64.sv $(XCHECK_BENCH) \
+	$(XCHECK_SIM) $(XCHECK_RTL_FILES) tb/kit_cells.sv $(BANK_MODEL) $(XCHECK_BENCH) \
 	  > $(XCHECK_DIR)/rtl.log 2>&1; \
 	  $(call xcheck_verdict,$(XCHECK_DIR)/rtl.log)
 
@@ -36,6 +36,6 @@ xcheck-netlist: $(XCHECK_CELLS)
 	@test -f "$(XCHECK_DESIGN)" || { echo "xcheck-netlist: no netlist to simulate"; exit 1; }
 	@echo "xcheck-netlist: $(XCHECK_DESIGN)"
 	$(call layout_netlist,$(XCHECK_DESIGN),$(XCHECK_DIR)/netlist.v)
-	$(XCHECK_SIM) -nospecify $(XCHECK_DIR)/netlist.v $(XCHECK_CELLS) tb/fakeregfile_128x64.sv $(XCHECK_BENCH) \
+	$(XCHECK_SIM) -nospecify $(XCHECK_DIR)/netlist.v $(XCHECK_CELLS) $(BANK_MODEL) $(XCHECK_BENCH) \
 	  > $(XCHECK_DIR)/netlist.log 2>&1; \
 	  $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log)
