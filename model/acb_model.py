@@ -8,8 +8,9 @@ import pathlib
 import random
 import sys
 
-ROWS = 128
-ROW_MASK = ROWS - 1
+DEFAULT_ROWS = 128
+COUNT_MASK = 0x7F
+FIELD_MASK = 0x7F
 MASK32 = (1 << 32) - 1
 COUNTER_MASK = (1 << 16) - 1
 MAX_UNFINISHED = 8
@@ -30,6 +31,12 @@ class ModelError(Exception):
 
 class CaseError(Exception):
     """A case directory that is missing, malformed or disagrees with the model."""
+
+
+def check_rows(rows):
+    if rows & (rows - 1) or not 16 <= rows <= DEFAULT_ROWS:
+        raise ModelError(f"ROWS must be a power of two from 16 to {DEFAULT_ROWS}, got {rows}")
+    return rows
 
 
 # Arithmetic helpers
@@ -76,13 +83,16 @@ class Descriptor:
             (self.mode in (MODE_INT32, MODE_INT8), "MODE"),
             (0 <= self.shift <= 31, "SHIFT"),
             (0 <= self.beats_m1 < (1 << 24), "LAYER_BEATS"),
-            (len(self.count_m1) == 3 and all(0 <= c < ROWS for c in self.count_m1), "COUNT"),
-            (len(self.stride) == 3 and all(0 <= s < ROWS for s in self.stride), "STRIDE"),
-            (len(self.base) == 4 and all(0 <= b < ROWS for b in self.base), "BASE"),
+            (len(self.count_m1) == 3 and all(0 <= c <= COUNT_MASK for c in self.count_m1), "COUNT"),
+            (len(self.stride) == 3 and all(0 <= s <= FIELD_MASK for s in self.stride), "STRIDE"),
+            (len(self.base) == 4 and all(0 <= b <= FIELD_MASK for b in self.base), "BASE"),
         ]
         for good, name in checks:
             if not good:
                 raise ModelError(f"descriptor field {name} out of range: {self}")
+
+    def fits(self, rows):
+        return all(value < rows for value in self.stride + self.base)
 
     @property
     def beats(self):
@@ -106,24 +116,29 @@ class Descriptor:
         )
 
     @classmethod
-    def from_words(cls, words):
-        # Reserved bits are dropped, as the registers do.
+    def from_words(cls, words, rows=DEFAULT_ROWS):
+        # Reserved bits are dropped, as the registers do. The counts keep
+        # seven bits whatever the row count, since they count beats.
+        row_mask = check_rows(rows) - 1
         cfg, beats, count, stride, base = words
         return cls(
             fold=cfg & 3,
             mode=cfg >> 4 & 1,
             shift=cfg >> 8 & 31,
             beats_m1=beats & 0xFFFFFF,
-            count_m1=tuple(count >> (8 * i) & ROW_MASK for i in range(3)),
-            stride=tuple(stride >> (8 * i) & ROW_MASK for i in range(3)),
-            base=tuple(base >> (8 * i) & ROW_MASK for i in range(4)),
+            count_m1=tuple(count >> (8 * i) & COUNT_MASK for i in range(3)),
+            stride=tuple(stride >> (8 * i) & row_mask for i in range(3)),
+            base=tuple(base >> (8 * i) & row_mask for i in range(4)),
         )
 
 
 # Address generator context
 
 class Context:
-    def __init__(self, descriptor, group):
+    def __init__(self, descriptor, group, rows=DEFAULT_ROWS):
+        if not descriptor.fits(rows):
+            raise ModelError(f"descriptor has a stride or base beyond {rows} rows: {descriptor}")
+        self.row_mask = rows - 1
         self.count_m1 = descriptor.count_m1
         self.stride = descriptor.stride
         self.base = descriptor.base[group]
@@ -135,20 +150,20 @@ class Context:
     def advance(self):
         if self.index[0] < self.count_m1[0]:
             self.index[0] += 1
-            self.row = (self.row + self.stride[0]) & ROW_MASK
+            self.row = (self.row + self.stride[0]) & self.row_mask
             return
         self.index[0] = 0
 
         if self.index[1] < self.count_m1[1]:
             self.index[1] += 1
-            self.start1 = (self.start1 + self.stride[1]) & ROW_MASK
+            self.start1 = (self.start1 + self.stride[1]) & self.row_mask
             self.row = self.start1
             return
         self.index[1] = 0
 
         if self.index[2] < self.count_m1[2]:
             self.index[2] += 1
-            self.start2 = (self.start2 + self.stride[2]) & ROW_MASK
+            self.start2 = (self.start2 + self.stride[2]) & self.row_mask
             self.start1 = self.start2
             self.row = self.start2
             return
@@ -158,23 +173,23 @@ class Context:
         self.start2 = self.start1 = self.row = self.base
 
 
-def closed_form_rows(descriptor, group):
-    rows = []
+def closed_form_rows(descriptor, group, rows=DEFAULT_ROWS):
+    visits = []
     for i2 in range(descriptor.count_m1[2] + 1):
         for i1 in range(descriptor.count_m1[1] + 1):
             for i0 in range(descriptor.count_m1[0] + 1):
                 offset = i0 * descriptor.stride[0] + i1 * descriptor.stride[1] + i2 * descriptor.stride[2]
-                rows.append((descriptor.base[group] + offset) & ROW_MASK)
-    return rows
+                visits.append((descriptor.base[group] + offset) % rows)
+    return visits
 
 
 # Banks
 
 class Bank:
-    """128 rows of 64 bits: lane 2k in bits 31:0 and lane 2k+1 in bits 63:32."""
+    """Rows of 64 bits: lane 2k in bits 31:0 and lane 2k+1 in bits 63:32."""
 
-    def __init__(self):
-        self.rows = [[None, None] for _ in range(ROWS)]
+    def __init__(self, rows=DEFAULT_ROWS):
+        self.rows = [[None, None] for _ in range(rows)]
 
     def read(self, row, half):
         return self.rows[row][half]
@@ -224,11 +239,12 @@ class Model:
     layer order. Resets and the CSR timing are outside the model.
     """
 
-    def __init__(self, lanes=32):
+    def __init__(self, lanes=32, rows=DEFAULT_ROWS):
         if lanes % 4 or not 4 <= lanes <= 64:
             raise ModelError(f"LANES must be a multiple of 4, got {lanes}")
         self.lanes = lanes
-        self.banks = [Bank() for _ in range(lanes // 2)]
+        self.rows = check_rows(rows)
+        self.banks = [Bank(rows) for _ in range(lanes // 2)]
         self.shadow = Descriptor()
         self.armed = False
         self.layers = []
@@ -247,6 +263,8 @@ class Model:
     # CSR side
 
     def write_descriptor(self, descriptor):
+        if not descriptor.fits(self.rows):
+            raise ModelError(f"descriptor has a stride or base beyond {self.rows} rows: {descriptor}")
         self.shadow = descriptor
 
     def arm(self, descriptor=None):
@@ -273,7 +291,7 @@ class Model:
         self.layers.append(layer)
         self.active = layer
         self.armed = False
-        self.contexts = [Context(self.shadow, group) for group in range(4)]
+        self.contexts = [Context(self.shadow, group, self.rows) for group in range(4)]
         return True
 
     # Address preview for case generators
@@ -473,9 +491,9 @@ def pack_result(lanes, result):
     return result.row << (top + 8) | result.group << top | result.data()
 
 
-def run_vectors(descriptors, beats, lanes):
+def run_vectors(descriptors, beats, lanes, rows=DEFAULT_ROWS):
     """Replays a case as the testbench does, each layer started as the previous one takes its last beat."""
-    model = Model(lanes)
+    model = Model(lanes, rows)
     remaining = list(beats)
     for descriptor in descriptors:
         model.arm(descriptor)
@@ -492,7 +510,7 @@ def run_vectors(descriptors, beats, lanes):
     return model
 
 
-def load_case(case_dir, lanes):
+def load_case(case_dir, lanes, rows=DEFAULT_ROWS):
     case_dir = pathlib.Path(case_dir)
     if not case_dir.is_dir():
         raise CaseError(f"{case_dir}: no such case directory")
@@ -500,15 +518,15 @@ def load_case(case_dir, lanes):
     if not words or len(words) % len(LAYER_WORDS):
         raise CaseError(f"{case_dir / 'layers.hex'}: {len(words)} words, "
                         f"expected a non-zero multiple of {len(LAYER_WORDS)}")
-    descriptors = [Descriptor.from_words(words[i:i + 5]) for i in range(0, len(words), 5)]
+    descriptors = [Descriptor.from_words(words[i:i + 5], rows) for i in range(0, len(words), 5)]
     beats = [unpack_beat(lanes, value) for value in read_hex_lines(case_dir / "beats.hex", beat_digits(lanes))]
     return descriptors, beats
 
 
-def check_case(case_dir, lanes, out=sys.stdout):
+def check_case(case_dir, lanes, rows=DEFAULT_ROWS, out=sys.stdout):
     case_dir = pathlib.Path(case_dir)
-    descriptors, beats = load_case(case_dir, lanes)
-    model = run_vectors(descriptors, beats, lanes)
+    descriptors, beats = load_case(case_dir, lanes, rows)
+    model = run_vectors(descriptors, beats, lanes, rows)
     summary = model.summary()
 
     print(f"case {case_dir.name}: {lanes} lanes", file=out)
@@ -533,7 +551,10 @@ def check_case(case_dir, lanes, out=sys.stdout):
             problems.append(f"result {index} differs from results.hex")
             break
 
+    # A case written for other than 128 rows names its row count.
     counts = read_counts(case_dir / "counts.txt")
+    if counts.get("rows", DEFAULT_ROWS) != rows:
+        problems.append(f"counts.txt rows {counts.get('rows', DEFAULT_ROWS)}, the model runs {rows}")
     for name in ("layers", "beats", "results"):
         if name not in counts:
             problems.append(f"counts.txt has no '{name}' line")
@@ -551,14 +572,14 @@ def check_case(case_dir, lanes, out=sys.stdout):
 
 # Self-test
 
-def drain_one(descriptor_fields, psums, lanes=8):
-    model = Model(lanes)
+def drain_one(descriptor_fields, psums, lanes=8, rows=DEFAULT_ROWS):
+    model = Model(lanes, rows)
     model.arm(Descriptor(**descriptor_fields))
     model.start()
     return model.beat(True, True, 0, psums)
 
 
-def selftest():
+def selftest(rows=DEFAULT_ROWS):
     failures = []
     checks = 0
 
@@ -579,25 +600,73 @@ def selftest():
 
     # Address generator
     descriptor = Descriptor(count_m1=(2, 1, 0), stride=(5, 1, 0))
-    context = Context(descriptor, 0)
-    rows = []
+    context = Context(descriptor, 0, rows)
+    visits = []
     for _ in range(7):
-        rows.append(context.row)
+        visits.append(context.row)
         context.advance()
-    expect("two-level rows", rows, [0, 5, 10, 1, 6, 11, 0])
+    expect("two-level rows", visits, [0, 5, 10, 1, 6, 11, 0])
 
     generator = random.Random(7)
     for trial in range(200):
         descriptor = Descriptor(count_m1=tuple(generator.randrange(6) for _ in range(3)),
-                                stride=tuple(generator.randrange(ROWS) for _ in range(3)),
-                                base=tuple(generator.randrange(ROWS) for _ in range(4)))
+                                stride=tuple(generator.randrange(rows) for _ in range(3)),
+                                base=tuple(generator.randrange(rows) for _ in range(4)))
         group = generator.randrange(4)
-        context = Context(descriptor, group)
-        rows = []
+        context = Context(descriptor, group, rows)
+        visits = []
         for _ in range(2 * descriptor.pass_beats):
-            rows.append(context.row)
+            visits.append(context.row)
             context.advance()
-        expect(f"closed form, trial {trial}", rows, closed_form_rows(descriptor, group) * 2)
+        expect(f"closed form, trial {trial}", visits, closed_form_rows(descriptor, group, rows) * 2)
+
+    # Counts of 128 beats on any row count: COUNT0 = 128, COUNT1 = 2,
+    # STRIDE0 = 1 and STRIDE1 = 5 from row 0
+    descriptor = Descriptor.from_words((0, 255, 0x17F, 0x501, 0), rows)
+    expect("COUNT0 of 128 kept", descriptor.count_m1, (127, 1, 0))
+    visits = closed_form_rows(descriptor, 0, rows)
+    expect("COUNT0 of 128, beats 64 and 128", visits[64:65] + visits[128:129], [64 % rows, 5])
+    context = Context(descriptor, 0, rows)
+    stepped = []
+    for _ in range(256):
+        stepped.append(context.row)
+        context.advance()
+    expect("COUNT0 of 128, context against closed form", stepped, visits)
+
+    # Stride and base bytes keep only the row bits, the counts all seven
+    descriptor = Descriptor.from_words((0, 0, 0x7F7F7F, 0xFF407F, 0xFF7F4000), rows)
+    expect("count bytes of 0x7F", descriptor.count_m1, (127, 127, 127))
+    expect("stride bytes 0x7F, 0x40, 0xFF", descriptor.stride,
+           (0x7F & (rows - 1), 0x40 & (rows - 1), 0xFF & (rows - 1)))
+    expect("base bytes 0x00, 0x40, 0x7F, 0xFF", descriptor.base,
+           (0, 0x40 & (rows - 1), 0x7F & (rows - 1), 0xFF & (rows - 1)))
+    if rows < DEFAULT_ROWS:
+        raises("stride beyond the rows refused", lambda: Model(8, rows).arm(Descriptor(stride=(rows, 0, 0))))
+        raises("base beyond the rows refused", lambda: Model(8, rows).arm(Descriptor(base=(0, 0, 0, rows))))
+
+    # A 128-beat loop with STRIDE0 = 1. A first pass flagged first only on
+    # each row's first visit keeps both visits, and the last pass drains
+    # once for each visit. Flagged first throughout, the pass keeps only
+    # the last visit of each row.
+    loop = Descriptor(beats_m1=3 * 128 - 1, count_m1=(127, 0, 0), stride=(1, 0, 0))
+    for name, first_visits_only in (("first visits", True), ("every beat", False)):
+        model = Model(4, rows)
+        model.arm(loop)
+        model.start()
+        stored = {}
+        for beat in range(128):
+            first = beat < rows or not first_visits_only
+            model.beat(first, False, 0, [beat + 1, 0, 0, 0])
+            stored[beat % rows] = (0 if first else stored[beat % rows]) + beat + 1
+        for beat in range(128):
+            model.beat(False, False, 0, [1000, 0, 0, 0])
+            stored[beat % rows] += 1000
+        results = [model.beat(False, True, 0, [beat, 0, 0, 0]) for beat in range(128)]
+        expect(f"128-beat loop, first flag on {name}, drain rows",
+               [result.row for result in results], [beat % rows for beat in range(128)])
+        expect(f"128-beat loop, first flag on {name}, drain sums",
+               [result.lanes[0] for result in results], [stored[beat % rows] + beat for beat in range(128)])
+    expect("128-beat loop flagged first throughout, row 0", model.stored(0, 0), 128 // rows * 1000 + 129 - rows)
 
     # Rounding and saturation
     for value, want in ((5, 2), (7, 4), (-5, -2), (-7, -4), (3, 2), (-3, -2), (4, 2), (6, 3)):
@@ -696,8 +765,8 @@ def selftest():
 
     # Register words and vector packing
     descriptor = Descriptor(fold=2, mode=MODE_INT8, shift=31, beats_m1=0xABCDE,
-                            count_m1=(127, 3, 9), stride=(45, 127, 0), base=(1, 50, 100, 127))
-    expect("descriptor words", Descriptor.from_words(descriptor.to_words()), descriptor)
+                            count_m1=(127, 3, 9), stride=(45 % rows, rows - 1, 0), base=(1, 50 % rows, 100 % rows, rows - 1))
+    expect("descriptor words", Descriptor.from_words(descriptor.to_words(), rows), descriptor)
     expect("LAYER_CFG word", descriptor.to_words()[0], 0x1F12)
     fields = {"first": True, "last": False, "group": 2, "psums": [lane * 0x01010101 for lane in range(32)],
               "idle": True}
@@ -708,7 +777,7 @@ def selftest():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"selftest: {checks - len(failures)} of {checks} checks passed")
+    print(f"selftest: {checks - len(failures)} of {checks} checks passed at {rows} rows")
     return not failures
 
 
@@ -720,14 +789,15 @@ def main(argv=None):
     run = commands.add_parser("run", help="replay a case directory and compare its expected results")
     run.add_argument("case_dir")
     run.add_argument("--lanes", type=int, default=40)
-    commands.add_parser("selftest", help="check the model on worked examples")
+    run.add_argument("--rows", type=int, default=DEFAULT_ROWS)
+    check = commands.add_parser("selftest", help="check the model on worked examples")
+    check.add_argument("--rows", type=int, default=DEFAULT_ROWS)
     args = parser.parse_args(argv)
 
-    if args.command == "selftest":
-        return 0 if selftest() else 1
-
     try:
-        return 0 if check_case(args.case_dir, args.lanes) else 1
+        if args.command == "selftest":
+            return 0 if selftest(check_rows(args.rows)) else 1
+        return 0 if check_case(args.case_dir, args.lanes, check_rows(args.rows)) else 1
     except (CaseError, ModelError) as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 2

@@ -28,6 +28,9 @@ MIN_LAYER_BEATS = 48
 IDLE_CHANCE = 0.04
 CRAFT_CHANCE = 0.7
 
+# Redraws of a layer's bases until its groups keep to their own rows
+BASE_DRAWS = 2000
+
 
 @dataclasses.dataclass
 class LayerPlan:
@@ -39,20 +42,28 @@ class LayerPlan:
     groups: tuple = (0,)
     passes: int = 1
     stream: str = None
+    row: int = None
+    bases: tuple = None
     gap_before: bool = False
+    rows_shared: bool = False
+    first_visits: bool = False
+    high_bits: bool = False
 
 
 # Case plans
 
 MIXED = [
     LayerPlan(fold=0, mode=0, shift=0, counts=(4, 1, 1), strides=(45, 0, 0), groups=(0, 1, 2, 3), passes=3),
-    LayerPlan(fold=1, mode=1, shift=7, counts=(3, 2, 1), strides=(50, 100, 0), groups=(0, 1, 2, 3), passes=2),
+    LayerPlan(fold=1, mode=1, shift=7, counts=(3, 2, 1), strides=(50, 100, 0), groups=(0, 1, 2, 3), passes=2,
+              rows_shared=True),
     LayerPlan(fold=2, mode=1, shift=31, counts=(2, 2, 3), strides=(9, 70, 33), groups=(1, 3), passes=2),
-    LayerPlan(fold=0, mode=1, shift=0, counts=(2, 3, 2), strides=(127, 64, 90), groups=(0, 1, 2, 3), passes=1),
+    LayerPlan(fold=0, mode=1, shift=0, counts=(2, 3, 2), strides=(127, 64, 90), groups=(0, 1, 2, 3), passes=1,
+              rows_shared=True),
     LayerPlan(fold=3, mode=0, shift=0, counts=(5, 2, 1), strides=(26, 51, 0), groups=(0, 2, 3), passes=2,
               gap_before=True),
     LayerPlan(fold=1, mode=0, shift=0, counts=(2, 2, 2), strides=(120, 17, 99), groups=(0, 1, 2, 3), passes=2),
-    LayerPlan(fold=2, mode=1, shift=7, counts=(3, 1, 2), strides=(43, 0, 127), groups=(0, 1, 2, 3), passes=3),
+    LayerPlan(fold=2, mode=1, shift=7, counts=(3, 1, 2), strides=(43, 0, 127), groups=(0, 1, 2, 3), passes=3,
+              rows_shared=True),
     LayerPlan(fold=0, mode=1, shift=31, counts=(4, 2, 1), strides=(33, 96, 0), groups=(2, 3), passes=3),
 ]
 
@@ -61,17 +72,63 @@ MIXED = [
 # the first layer and the even lanes left by the fold-2 second layer.
 SAME_ROW_ROW = 37
 SAME_ROW = [
-    LayerPlan(fold=0, mode=0, shift=0, groups=(0,), stream="B B FL FML FMMMMML FFML FMMMMMMMMMMMMMMMMMMMML FMMMMMMMMMM"),
-    LayerPlan(fold=1, mode=1, shift=7, groups=(1,), stream="FML B FMMMML FL BB FMMMMMMMMMMMML FFFML FMMMMMMMMMMMMMMM"),
-    LayerPlan(fold=0, mode=0, shift=0, groups=(2,), stream="MMML FL FMMMMMMMMMMMMMMMMMML B FMMMMMMMML FMML BBB FMMMM"),
-    LayerPlan(fold=2, mode=1, shift=0, groups=(0, 3), stream="FMML B FMMMMMMMMMML FL FMMMMMMMMML BB FMMMMMMMMMMMMML F"),
-    LayerPlan(fold=3, mode=1, shift=31, groups=(0, 1, 2, 3),
+    LayerPlan(fold=0, mode=0, shift=0, groups=(0,), row=SAME_ROW_ROW,
+              stream="B B FL FML FMMMMML FFML FMMMMMMMMMMMMMMMMMMMML FMMMMMMMMMM"),
+    LayerPlan(fold=1, mode=1, shift=7, groups=(1,), row=SAME_ROW_ROW,
+              stream="FML B FMMMML FL BB FMMMMMMMMMMMML FFFML FMMMMMMMMMMMMMMM"),
+    LayerPlan(fold=0, mode=0, shift=0, groups=(2,), row=SAME_ROW_ROW,
+              stream="MMML FL FMMMMMMMMMMMMMMMMMML B FMMMMMMMML FMML BBB FMMMM"),
+    LayerPlan(fold=2, mode=1, shift=0, groups=(0, 3), row=SAME_ROW_ROW,
+              stream="FMML B FMMMMMMMMMML FL FMMMMMMMMML BB FMMMMMMMMMMMMML F"),
+    LayerPlan(fold=3, mode=1, shift=31, groups=(0, 1, 2, 3), row=SAME_ROW_ROW,
               stream="FMMMMMMMMMMMMML B FML FMMMMMMMMMMMMMMMMMMMMMML FL FMMMMMMMML"),
 ]
 
+# 64 rows. Strides of 63 step one row back, and a STRIDE0 of 32 comes back
+# to a row two beats later. The layers whose passes come back to their rows
+# flag first only on each row's first visit, and drain once for each visit
+# in their last pass. Layer 5 starts at row 63, so that its level-2 step
+# carries out of bit 5 between two beats to row 0.
+R64_MIXED = [
+    LayerPlan(fold=0, mode=0, shift=0, counts=(4, 1, 1), strides=(45, 0, 0), groups=(0, 1, 2, 3), passes=3),
+    LayerPlan(fold=1, mode=1, shift=7, counts=(3, 2, 1), strides=(21, 50, 0), groups=(0, 1, 2, 3), passes=2),
+    LayerPlan(fold=2, mode=1, shift=31, counts=(2, 2, 3), strides=(9, 35, 17), groups=(1, 3), passes=2),
+    LayerPlan(fold=0, mode=1, shift=0, counts=(2, 3, 2), strides=(63, 20, 31), groups=(0, 1, 2, 3), passes=1),
+    LayerPlan(fold=3, mode=0, shift=0, counts=(5, 2, 1), strides=(26, 51, 0), groups=(0, 2, 3), passes=2,
+              gap_before=True),
+    LayerPlan(fold=1, mode=0, shift=0, counts=(64, 1, 2), strides=(63, 0, 1), groups=(2,), passes=2,
+              bases=(0, 0, 63, 0), first_visits=True),
+    LayerPlan(fold=2, mode=1, shift=7, counts=(2, 64, 1), strides=(1, 63, 0), groups=(1,), passes=2,
+              first_visits=True),
+    LayerPlan(fold=0, mode=0, shift=0, counts=(128, 2, 1), strides=(1, 5, 0), groups=(3,), passes=2,
+              first_visits=True),
+    LayerPlan(fold=0, mode=1, shift=31, counts=(4, 3, 1), strides=(32, 7, 0), groups=(1,), passes=4,
+              first_visits=True),
+]
+
+# Streams to row 63 with every count at 1, then 128 beats a pass with
+# COUNT0 = 128 and STRIDE0 = 0. Stride and base bytes are written with bits
+# 6 and 7 set at random, which the registers drop.
+R64_ROW63_ROW = 63
+R64_ROW63 = [
+    LayerPlan(fold=0, mode=0, shift=0, groups=(0,), row=R64_ROW63_ROW, high_bits=True,
+              stream="B FL FML FMMMMMMMMML FFML FMMMMMMMMMMMMMMMMMMMMMMML FMMMMM"),
+    LayerPlan(fold=1, mode=1, shift=7, groups=(1, 2), row=R64_ROW63_ROW, high_bits=True,
+              stream="MMML FML B FMMMMMMMMMMMMML FL BB FMMMMMMMML FFML FMMMMMMMMM"),
+    LayerPlan(fold=3, mode=1, shift=0, groups=(0, 1, 2, 3), row=R64_ROW63_ROW, high_bits=True,
+              stream="MMML FMMMMMMMMMMMMMMMMMMML B FL FMMMMMMMML BBB FMMMMMMML F"),
+    LayerPlan(fold=0, mode=1, shift=31, counts=(128, 1, 1), groups=(3,), row=R64_ROW63_ROW, high_bits=True,
+              stream="M" * 127 + "L F" + "M" * 126 + "L"),
+    LayerPlan(fold=2, mode=0, shift=0, groups=(2,), row=R64_ROW63_ROW,
+              stream="FML B FMMMMMMMMMMMML FL FMMMMMMMMMMML BB FMMMMMMMML FML"),
+]
+
+# Name: seed, layer plans and row count
 CASES = {
-    "mixed": (1, MIXED),
-    "same_row": (2, SAME_ROW),
+    "mixed": (1, MIXED, 128),
+    "same_row": (2, SAME_ROW, 128),
+    "r64_mixed": (3, R64_MIXED, 64),
+    "r64_row63": (4, R64_ROW63, 64),
 }
 
 
@@ -140,12 +197,67 @@ def craft_last_beat(model, descriptor, group, first, psums, rng):
         psums[lane] = (target - old - others) & acb_model.MASK32
 
 
+# Rows
+
+def row_sets(descriptor, plan, rows):
+    return {group: acb_model.closed_form_rows(descriptor, group, rows) for group in plan.groups}
+
+
+def rows_meet(visits):
+    """Whether two groups share a row, and whether a pass comes back to a row."""
+    groups = list(visits)
+    shared = any(set(visits[a]) & set(visits[b]) for a in groups for b in groups if a < b)
+    revisit = any(len(set(rows)) < len(rows) for rows in visits.values())
+    return shared, revisit
+
+
+def flag_first_visits(flags, plan, visits):
+    # A pass flags first only on the first visit of each row, so that a
+    # second visit in the same pass adds to the open sum.
+    pass_beats = plan.counts[0] * plan.counts[1] * plan.counts[2]
+    taken = dict.fromkeys(plan.groups, 0)
+    seen = {group: set() for group in plan.groups}
+    marked = []
+    for group, first, last in flags:
+        position = taken[group] % pass_beats
+        if position == 0:
+            seen[group] = set()
+        row = visits[group][position]
+        marked.append((group, first and row not in seen[group], last))
+        seen[group].add(row)
+        taken[group] += 1
+    return marked
+
+
+def draw_bases(plan, strides, rows, rng):
+    for _ in range(BASE_DRAWS):
+        bases = tuple(rng.randrange(rows) for _ in range(4))
+        if plan.bases is not None:
+            bases = tuple(plan.bases[group] if group in plan.groups else bases[group] for group in range(4))
+        if plan.rows_shared:
+            return bases
+        probe = acb_model.Descriptor(count_m1=tuple(count - 1 for count in plan.counts), stride=strides, base=bases)
+        shared, revisit = rows_meet(row_sets(probe, plan, rows))
+        if not shared and (plan.first_visits or not revisit):
+            return bases
+        if plan.bases is not None:
+            break
+    raise SystemExit(f"no bases keep the groups of {plan} on their own rows")
+
+
+def high_bits(words, rng):
+    # Bits 6 and 7 of each stride and base byte, which the registers drop
+    noise = [sum(rng.randrange(4) << (8 * k + 6) for k in range(count)) for count in (3, 4)]
+    return words[:3] + (words[3] | noise[0], words[4] | noise[1])
+
+
 # Case assembly
 
-def build_case(seed, plans):
+def build_case(seed, plans, rows):
     rng = random.Random(seed)
-    model = acb_model.Model(LANES)
+    model = acb_model.Model(LANES, rows)
     descriptors = []
+    words = []
     beats = []
 
     for plan in plans:
@@ -159,16 +271,21 @@ def build_case(seed, plans):
             raise SystemExit(f"layer {len(descriptors)} has {len(flags)} beats, fewer than {MIN_LAYER_BEATS}")
 
         if plan.stream is None:
-            bases = tuple(rng.randrange(acb_model.ROWS) for _ in range(4))
             strides = plan.strides
+            bases = draw_bases(plan, strides, rows, rng)
         else:
-            # Every count is 1, so the strides must have no effect.
-            bases = (SAME_ROW_ROW,) * 4
-            strides = tuple(rng.randrange(acb_model.ROWS) for _ in range(3))
+            # A stream stays on one row, so the strides of its counts of 1
+            # must have no effect.
+            bases = (plan.row,) * 4
+            strides = tuple(plan.strides[level] if plan.counts[level] > 1 else rng.randrange(rows)
+                            for level in range(3))
         descriptor = acb_model.Descriptor(
             fold=plan.fold, mode=plan.mode, shift=plan.shift, beats_m1=len(flags) - 1,
             count_m1=tuple(count - 1 for count in plan.counts), stride=strides, base=bases)
         descriptors.append(descriptor)
+        words.append(high_bits(descriptor.to_words(), rng) if plan.high_bits else descriptor.to_words())
+        if plan.first_visits:
+            flags = flag_first_visits(flags, plan, row_sets(descriptor, plan, rows))
 
         model.arm(descriptor)
         if not model.start():
@@ -184,23 +301,23 @@ def build_case(seed, plans):
             model.beat(**fields)
             beats.append(fields)
 
-    return model, descriptors, beats
+    return model, descriptors, words, beats
 
 
-def required_coverage(name, model, descriptors):
+def required_coverage(name, model, descriptors, plans, rows):
     wanted = ["first", "middle", "last", "first_and_last", "accumulate_wrap", "fold_wrap",
               "tie_up", "tie_down", "saturate_high", "saturate_low"]
-    if name == "same_row":
+    if name in ("same_row", "r64_row63", "r64_mixed"):
         wanted += ["forward_distance_1", "forward_distance_2", "forward_distance_3"]
     missing = [item for item in wanted if not model.coverage[item]]
 
-    if name == "mixed":
+    if name in ("mixed", "r64_mixed"):
         folds = {d.fold_lanes for d in descriptors}
         shifts = {d.shift for d in descriptors if d.mode == acb_model.MODE_INT8}
         levels = {sum(1 for c in d.count_m1 if c) for d in descriptors}
         groups = {result.group for result in model.results}
         row_wrap = any(
-            d.base[g] + i0 * d.stride[0] + i1 * d.stride[1] + i2 * d.stride[2] >= acb_model.ROWS
+            d.base[g] + i0 * d.stride[0] + i1 * d.stride[1] + i2 * d.stride[2] >= rows
             for d in descriptors for g in range(4)
             for i0 in range(d.count_m1[0] + 1) for i1 in range(d.count_m1[1] + 1)
             for i2 in range(d.count_m1[2] + 1))
@@ -210,15 +327,37 @@ def required_coverage(name, model, descriptors):
             "both modes": {d.mode for d in descriptors} == {0, 1},
             "two- and three-level loops": {2, 3} <= levels,
             "four groups": groups == {0, 1, 2, 3},
-            "row wrap past 127": row_wrap,
+            f"row wrap past {rows - 1}": row_wrap,
+        }
+        missing += [item for item, good in checks.items() if not good]
+
+    if name == "r64_mixed":
+        meets = [rows_meet(row_sets(d, plan, rows)) for d, plan in zip(descriptors, plans)]
+        checks = {
+            "fold field 3": any(d.fold == 3 for d in descriptors),
+            "count of 64 with a stride of 63 at levels 0 and 1": all(
+                any(d.count_m1[level] == 63 and d.stride[level] == 63 for d in descriptors) for level in (0, 1)),
+            "COUNT0 of 128 with COUNT1 of 2": any(d.count_m1[:2] == (127, 1) for d in descriptors),
+            "groups on disjoint rows": sum(1 for (shared, _), plan in zip(meets, plans)
+                                           if len(plan.groups) > 1 and not shared) >= 5,
+            "row revisited within a pass": sum(1 for _, revisit in meets if revisit) >= 3,
+            "three-level loops": any(all(c for c in d.count_m1) for d in descriptors),
+        }
+        missing += [item for item, good in checks.items() if not good]
+
+    if name == "r64_row63":
+        checks = {
+            "results only from row 63": {result.row for result in model.results} == {R64_ROW63_ROW},
+            "every count at 1": any(d.count_m1 == (0, 0, 0) for d in descriptors),
+            "COUNT0 of 128 with STRIDE0 of 0": any(d.count_m1[0] == 127 and d.stride[0] == 0 for d in descriptors),
         }
         missing += [item for item, good in checks.items() if not good]
     return missing
 
 
-def write_case(directory, model, descriptors, beats):
+def write_case(directory, model, descriptors, words, beats, rows):
     directory.mkdir(parents=True, exist_ok=True)
-    words = [word for descriptor in descriptors for word in descriptor.to_words()]
+    words = [word for layer in words for word in layer]
     acb_model.write_hex_lines(directory / "layers.hex", HEADER, words, 8)
     acb_model.write_hex_lines(directory / "beats.hex", HEADER,
                               [acb_model.pack_beat(LANES, **fields) for fields in beats],
@@ -228,22 +367,29 @@ def write_case(directory, model, descriptors, beats):
                               acb_model.result_digits(LANES))
     counts = [f"// {HEADER}", f"layers {len(descriptors)}", f"beats {len(beats)}",
               f"results {len(model.results)}"]
+    if rows != acb_model.DEFAULT_ROWS:
+        counts.append(f"rows {rows}")
     (directory / "counts.txt").write_text("\n".join(counts) + "\n")
 
 
-def generate(out_dir, verbose):
+def selected(rows):
+    return [name for name, (_, _, case_rows) in CASES.items() if rows is None or case_rows == rows]
+
+
+def generate(out_dir, verbose, rows=None):
     ok = True
-    for name, (seed, plans) in CASES.items():
-        model, descriptors, beats = build_case(seed, plans)
-        missing = required_coverage(name, model, descriptors)
+    for name in selected(rows):
+        seed, plans, case_rows = CASES[name]
+        model, descriptors, words, beats = build_case(seed, plans, case_rows)
+        missing = required_coverage(name, model, descriptors, plans, case_rows)
         for item in missing:
             print(f"FAIL {name}: case does not cover {item}")
         ok &= not missing
 
         directory = out_dir / name
-        write_case(directory, model, descriptors, beats)
+        write_case(directory, model, descriptors, words, beats, case_rows)
         report = io.StringIO()
-        replayed = acb_model.check_case(directory, LANES, out=report)
+        replayed = acb_model.check_case(directory, LANES, case_rows, out=report)
         if verbose or not replayed:
             print(report.getvalue(), end="")
         ok &= replayed
@@ -255,11 +401,11 @@ def generate(out_dir, verbose):
     return ok
 
 
-def check_committed(verbose):
+def check_committed(verbose, rows=None):
     with tempfile.TemporaryDirectory() as scratch:
         scratch = pathlib.Path(scratch)
-        ok = generate(scratch, verbose)
-        for name in CASES:
+        ok = generate(scratch, verbose, rows)
+        for name in selected(rows):
             for file_name in FILES:
                 committed = ROOT / "tests" / "cases" / name / file_name
                 if not committed.is_file():
@@ -275,14 +421,17 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the model vector cases")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with tests/cases")
+    parser.add_argument("--rows", type=int, help="only the cases on this many rows")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases",
+                        help="folder to write the cases in")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     try:
         if args.check:
-            ok = check_committed(args.verbose)
+            ok = check_committed(args.verbose, args.rows)
         else:
-            ok = generate(ROOT / "tests" / "cases", args.verbose)
+            ok = generate(args.out, args.verbose, args.rows)
     except (acb_model.ModelError, acb_model.CaseError) as error:
         print(f"ERROR {error}")
         return 2
