@@ -73,41 +73,49 @@ early-synth: $(NETLIST)
 early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
-# Releases 1.1, 1.2 and 1.3: the layouts of 1.1 and of the grade side by side, 1.2's ECO stage on
-# 1.1, the hand-off views of all three, the whole sign-off of each, and the project's own checks,
-# which run even where the command fails. The views come first, as sign-off compares the committed
-# copies with them. Two sign-offs of four threads run side by side, 1.1's beside the grade's, and
-# 1.2's beside the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Releases 1.1 to 1.4: the layouts of 1.1 and of the grade side by side, then 1.2's ECO stage on
+# 1.1 beside the derivative's layout, the hand-off views of all four, the whole sign-off of each,
+# and the project's own checks, which run even where the command fails. The views come first, as
+# sign-off compares the committed copies with them. Two sign-offs of four threads run side by side,
+# 1.1's beside the grade's, then 1.2's beside the derivative's with the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-signoff: kit grade-sources
+signoff: kit grade-sources r64-sources
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) -j2 final grade-final || status=1; \
-	$(MAKE) eco-synth eco-final || status=1; \
-	$(MAKE) -j3 handoff eco-handoff grade-handoff || status=1; \
+	{ $(MAKE) eco-synth eco-final > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status; } & \
+	$(MAKE) r64-final || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/eco.log; test "$$(cat $(SIGNOFF_LOGS)/eco.status)" = 0 || status=1; \
+	$(MAKE) -j4 handoff eco-handoff grade-handoff r64-handoff || status=1; \
 	{ $(SIGNOFF) run signoff/acb.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/acb.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/acb.status; } & \
 	$(SIGNOFF) run signoff/acb_1650.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	wait; cat $(SIGNOFF_LOGS)/acb.log; test "$$(cat $(SIGNOFF_LOGS)/acb.status)" = 0 || status=1; \
-	{ $(MAKE) -j2 -k route-gate $(OWN_CHECKS) $(GRADE_CHECKS) $(ECO_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
+	{ $(MAKE) -j2 -k route-gate $(OWN_CHECKS) $(GRADE_CHECKS) $(ECO_CHECKS) $(R64_CHECKS) \
+	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
+	{ $(SIGNOFF) run signoff/acb_r64.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/acb_r64.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/acb_r64.status; } & \
 	$(SIGNOFF) run signoff/acb_eco1.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	wait; cat $(SIGNOFF_LOGS)/own_checks.log; test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/acb_r64.log; test "$$(cat $(SIGNOFF_LOGS)/acb_r64.status)" = 0 || status=1; \
+	cat $(SIGNOFF_LOGS)/own_checks.log; test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || status=1; \
 	exit $$status
 
-# Continuous integration: the grade's bench, flow to the routed layout and equivalence proof, beside
-# the bench, lock and design checks of every release. 1.1's flow and 1.2's ECO stage run in make signoff.
+# Continuous integration: the derivative's bench, flow to the routed layout and equivalence proof,
+# beside the bench, lock and design checks of every release. The flows of 1.1 and the grade and
+# 1.2's ECO stage run in make signoff.
 .PHONY: ci-layout ci-checks
 ci: tools-check
 	$(MAKE) -j2 ci-layout ci-checks
 
-ci-layout: eco-sources grade-sources
-	$(MAKE) grade-route-gate
-	$(MAKE) grade-equiv
-	$(MAKE) grade-early grade-floorplan-check grade-slices-check
+ci-layout: eco-sources r64-sources
+	$(MAKE) r64-route-gate
+	$(MAKE) r64-equiv
+	$(MAKE) r64-early r64-floorplan-check r64-slices-check
 
-ci-checks: eco-sources grade-sources
-	$(SIGNOFF) run signoff/acb_1650.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb_1650.ci -j 4
+ci-checks: eco-sources grade-sources r64-sources
+	$(SIGNOFF) run signoff/acb_r64.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb_r64.ci -j 4
+	$(SIGNOFF) run signoff/acb_1650.toml --only lock,design,bench --out $(BUILD)/signoff/acb_1650.ci -j 4
 	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench --out $(BUILD)/signoff/acb.ci -j 4
 	$(SIGNOFF) run signoff/acb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/acb_eco1.ci -j 4
 	$(MAKE) model model-faults
@@ -129,3 +137,6 @@ include eco/eco.mk
 # release 1.3, the 1,650 MHz grade
 include grade/grade.mk
 include grade/checks.mk
+
+# release 1.4, the 64-row derivative
+include r64/r64.mk
