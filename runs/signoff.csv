@@ -48,3 +48,19 @@ acb_eco1,setup_slack_ns,0.01837
 acb_eco1,synth_cells,58169
 acb_eco1,timed_endpoints,89502
 acb_eco1,wire_length_um,735780
+acb_r64,bench_cycles,3485
+acb_r64,bench_done_latency_cycles,7
+acb_r64,bench_lane_rate,1
+acb_r64,bench_latency_cycles,8
+acb_r64,cell_area_um2,12338.4
+acb_r64,core_area_um2,33854.8
+acb_r64,die_area_um2,34685.2
+acb_r64,excepted_endpoints,0
+acb_r64,exceptions,2
+acb_r64,hold_slack_ns,0.005457
+acb_r64,period_ns,0.666667
+acb_r64,power_mw,111.187
+acb_r64,setup_slack_ns,0.019322
+acb_r64,synth_cells,57939
+acb_r64,timed_endpoints,89066
+acb_r64,wire_length_um,698301
