@@ -92,13 +92,26 @@ folder and are not kept.
      - the RTL
      - the STATUS clear acting in both core cycles; S5 or S7 forwarding disabled
      - the ``csr`` run fails; the smoke and ``stale`` runs fail
+   * - ``floorplan-check`` with ``BOX_LIMIT`` (the derivative's)
+     - the floorplan DEF and the limit of the bounding box
+     - the derivative's floorplan DEF with the die 3.24 um wider (``tests/faults/widen_die.py``)
+     - ``FAIL  floorplan: bounding box`` over 35,100 um2, exit 1 (sign-off's fault
+       ``box_over_limit``)
+   * - ``r64-mutants``
+     - the derivative's composed RTL and bench
+     - the composed tree of 1.2, where the mutants' texts do not occur; a plusargs list with an
+       unknown test
+     - stops before any build on the first mutant found 0 times, exit 1; the unchanged copy fails
+       on ``unknown test nosuch``, exit 1
 
 Sign-off plants five faults of its own in these checks on every release run (``[[fault]]`` in
 ``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
 share pushed to 30%, the notch moved and a bank write three cycles late. The last runs only with
 ``--release``, since it runs the bench twice. The grade's configuration (``signoff/acb_1650.toml``)
 plants the same four faults of the layout checks in the grade's build folder, a late bank write in
-the grade's RTL and counters that still wrap, six in all.
+the grade's RTL and counters that still wrap, six in all. The derivative's (``signoff/acb_r64.toml``) plants
+the four in its own build folder, a box over the die limit, a late bank write in its RTL and a
+level-0 row sum that stops at row 63 instead of wrapping, seven in all.
 
 The reports ``port-hold-gap``, ``port-setup-gap`` and ``power-split`` pass or fail nothing. Each
 stops on a missing file, an end or a line that it can't read: ``power-split`` on a report by
