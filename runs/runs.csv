@@ -53,3 +53,4 @@ g7,2026-12-26,3806f84-dirty,40,final,-16.2,,3.2,0,,0,35990.4,,csr_rst_n hold aga
 g8,2026-12-26,f5e4dbc,40,final,-10.6,-41.2,7.0,0,7890,0,35990.4,70724,the layout of release 1.3: g6 with csr_rst_n hold against csr_clk in the last hold repair; functional SS +1.0 ps; sign-off setup +3.6 ps and shift-mode FF hold +2.7 ps
 so-10,2026-12-27,4ba6ea7,40,signoff,3.6,0.0,2.7,0,,0,35990.4,70724,release run of 1.3 with 1.1 and 1.2 from a fresh clone (started at e6f36cd; moved to 4ba6ea7 for the grade recorded figures and equivalence rule); SIGNOFF PASS acb_1650 (32) and acb (31) and acb_eco1 (32); own checks all passed; exit 0 in 174 min
 r1,2026-12-27,a4a806f,40,final,14.5,0.0,6.0,0,1971,0,33854.8,68984,first layout of the 64-row derivative (release 1.4): outline derived at 62% and frozen (box 34685 um2); banks on 32.4 um with M6 3.2 um up; slices split over both pin groups; loop +26.6 ps at SS
+so-11,2026-12-27,0641e28,40,signoff,19.3,0.0,5.5,0,,0,33854.8,68984,release run of 1.4 with 1.1 1.2 and 1.3 from a fresh clone at one commit from start to end; SIGNOFF PASS acb_r64 (31) acb (31) acb_eco1 (32) acb_1650 (32); own checks all passed; exit 0 in 201 min
