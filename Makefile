@@ -33,6 +33,46 @@ define write_stamp
 @echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
 endef
 
+# The testbench of 1.1: the locked testbench with the additions of tb/acb_tb_fixes.patch, composed
+# under $(BUILD)/src as design.json names it. The patched copies of the other releases start from
+# the same additions.
+TB_SRC := $(BUILD)/src
+TB_PATCHES := tb/acb_tb_fixes.patch
+
+$(TB_SRC)/inputs.sha: FORCE
+	$(call write_stamp,$(call hash_of,$(TB_PATCHES) $(wildcard tb/*.sv tb/*.svh)))
+
+$(TB_SRC)/applied: $(TB_SRC)/inputs.sha
+	rm -rf $(TB_SRC)/tb
+	cp -r tb $(TB_SRC)/
+	for p in $(TB_PATCHES); do patch -s -d $(TB_SRC) -p1 < $$p || exit 1; done
+	cp $< $@
+
+.PHONY: bench-sources
+bench-sources: $(TB_SRC)/applied
+
+# Mutants of the lines that refuse a start in a CSR reset and complete a layer behind drops: on
+# each, some run of 1.1's bench must fail.
+.PHONY: fix-mutants
+fix-mutants: SIM_THREADS := 4
+fix-mutants: $(TB_SRC)/applied $(BENCH_BUILD)/plusargs.txt
+	rm -rf $(BUILD)/fix_mutants/src
+	mkdir -p $(BUILD)/fix_mutants/src
+	cp -r rtl $(TB_SRC)/tb $(BUILD)/fix_mutants/src/
+	$(PYTHON) tests/fix_mutants.py --sources-dir $(BUILD)/fix_mutants/src --design design.json \
+	  --plusargs-file $(BENCH_BUILD)/plusargs.txt --models tb/kit_cells.sv tb/fakeregfile_128x64.sv \
+	  --work $(BUILD)/fix_mutants/work --jobs $(SIM_THREADS) --build-cmd '$(SIM_VERILATOR_CMD)' \
+	  --run-args '+period_ns=$(BENCH_PERIOD) $(SIM_VERILATOR_RUN_ARGS)'
+
+OWN_CHECKS += fix-mutants
+
+# tb/bench.mk compiles the copies that design.json names. Its include path names tb/ as well, so
+# the copies' folder goes first.
+$(BENCH_BINARY): $(TB_SRC)/applied
+$(BENCH_BINARY): SIM_VERILATOR_CMD += -I$(TB_SRC)/tb
+bench-four-state: $(TB_SRC)/applied
+bench-four-state: SIM_CMD += -I$(TB_SRC)/tb
+
 # The bank macro, its simulation model, and a copy of its Liberty with the specified power. A
 # derivative names its own bank on make's command line.
 BANK_MACRO ?= fakeregfile_128x64
@@ -73,15 +113,15 @@ early-synth: $(NETLIST)
 early: place
 	$(SIGNOFF) run signoff/acb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/acb.early -j $(THREADS)
 
-# Releases 1.1 to 1.4: the layouts of 1.1 and of the grade side by side, then 1.2's ECO stage on
-# 1.1 beside the derivative's layout, the hand-off views of all four, the whole sign-off of each,
+# Releases 1.1 to 1.4: the layouts of 1.1 and of the grade side by side, then those of 1.2 and of
+# the derivative, the hand-off views of all four, the whole sign-off of each,
 # and the project's own checks, which run even where the command fails. The views come first, as
 # sign-off compares the committed copies with them. Two sign-offs of four threads run side by side,
 # 1.1's beside the grade's, then 1.2's beside the derivative's with the own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-signoff: kit grade-sources r64-sources
+signoff: kit bench-sources grade-sources r64-sources
 	status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) -j2 final grade-final || status=1; \
 	{ $(MAKE) eco-synth eco-final > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status; } & \
@@ -102,8 +142,8 @@ signoff: kit grade-sources r64-sources
 	exit $$status
 
 # Continuous integration: the derivative's bench, flow to the routed layout and equivalence proof,
-# beside the bench, lock and design checks of every release. The flows of 1.1 and the grade and
-# 1.2's ECO stage run in make signoff.
+# beside the bench, lock and design checks of every release. The flows of 1.1, 1.2 and the grade
+# run in make signoff.
 .PHONY: ci-layout ci-checks
 ci: tools-check
 	$(MAKE) -j2 ci-layout ci-checks
@@ -113,7 +153,7 @@ ci-layout: eco-sources r64-sources
 	$(MAKE) r64-equiv
 	$(MAKE) r64-early r64-floorplan-check r64-slices-check
 
-ci-checks: eco-sources grade-sources r64-sources
+ci-checks: bench-sources eco-sources grade-sources r64-sources
 	$(SIGNOFF) run signoff/acb_r64.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/acb_r64.ci -j 4
 	$(SIGNOFF) run signoff/acb_1650.toml --only lock,design,bench --out $(BUILD)/signoff/acb_1650.ci -j 4
 	$(SIGNOFF) run signoff/acb.toml --only lock,design,bench --out $(BUILD)/signoff/acb.ci -j 4
@@ -131,7 +171,7 @@ include tools/xcheck.mk
 include tools/handoff.mk
 include tools/scan.mk
 
-# revision 1.2, the metal-only ECO on 1.1
+# revision 1.2
 include eco/eco.mk
 
 # release 1.3, the 1,650 MHz grade

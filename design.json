@@ -22,8 +22,8 @@
   "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "acb_tb",
-    "files": ["tb/acb_tb_ref.sv", "tb/acb_tb.sv"],
-    "inc": ["tb"],
+    "files": ["build/src/tb/acb_tb_ref.sv", "build/src/tb/acb_tb.sv"],
+    "inc": ["build/src/tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [

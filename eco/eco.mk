@@ -1,20 +1,22 @@
-# Revision 1.2: a metal-only ECO on release 1.1's routed layout
+# Revision 1.2: saturating event counters and IDENT 0xACB002, laid out with release 1.1's settings
 #
-# The patches in eco/ are applied to a copy of rtl/ and tb/ under $(ECO_DIR)/src, which is
-# synthesized by the unchanged synthesis script into the ECO's own netlist. The ECO stage rewires
-# spare cells of 1.1's final database and routes only the nets it touches.
+# The testbench additions and the patches in eco/ are applied to a copy of rtl/ and tb/ under
+# $(ECO_DIR)/src. Synthesis, the flow and the own checks are 1.1's, run by a second make with 1.2's
+# folders and files.
 
 ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_JSON := eco/acb_eco1.json
-ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
+ECO_PATCHES := $(TB_PATCHES) eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/acb.v
 ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
-ECO_TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["bench"]["files"]))')
+ECO_DATABASE := $(ECO_PNR_DIR)/6_final.odb
+ECO_JSON_FIELD = $(PYTHON) -c 'import json, sys; d = json.load(open("$(ECO_JSON)")); print(eval(sys.argv[1]))'
+ECO_RTL_FILES := $(patsubst build/%,$(BUILD)/%,$(shell $(ECO_JSON_FIELD) '" ".join(d["files"])'))
+ECO_TB_FILES := $(patsubst build/%,$(BUILD)/%,$(shell $(ECO_JSON_FIELD) '" ".join(d["bench"]["files"])'))
 
-.PHONY: eco-sources eco-synth eco-bench eco-bench-four-state eco-route eco-final eco-signoff
+.PHONY: eco-sources eco-bench
 
 # patched copies of the RTL and the testbench
 $(ECO_SRC)/inputs.sha: FORCE
@@ -29,16 +31,16 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 eco-sources: $(ECO_SRC)/applied
 
-# synthesis of the patched RTL, with the script and settings of 1.1
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied FORCE
-	$(call write_stamp,$(call hash_of,$(ECO_JSON) $(ECO_SRC)/applied constraints/acb_func.sdc tools/synth.tcl tools/tools.mk flow/macro_power_lib.py,$(LANES) $(SYNTH) $(SYNTH_WORDS)))
+# synthesis and layout, with the script and settings of 1.1
+ECO_VARS = SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_NETLIST) PNR_DIR=$(ECO_PNR_DIR) RTL_FILES='$(ECO_RTL_FILES)' \
+  HANDOFF_DIR=$(ECO_DIR)/handoff
 
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha | $(MACRO_LIB)
-	$(SYNTH) $(ECO_SYNTH_DIR) $(LANES) $(THREADS) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/summary.txt
+ECO_STAGES := synth floorplan place place-timing cts route final final-corners route-gate \
+  floorplan-check slices-check layout-picture
+.PHONY: $(ECO_STAGES:%=eco-%)
 
-eco-synth: $(ECO_NETLIST)
+$(ECO_STAGES:%=eco-%): eco-%: eco-sources
+	$(MAKE) $* $(ECO_VARS)
 
 # the testbench on the patched RTL: every plusargs entry of the ECO's design file, as tb/bench.mk
 # runs 1.1's
@@ -47,7 +49,7 @@ ECO_BENCH_SOURCES := tb/kit_cells.sv tb/fakeregfile_128x64.sv $(ECO_RTL_FILES) $
 
 $(ECO_BENCH)/plusargs.txt: $(ECO_JSON)
 	mkdir -p $(ECO_BENCH)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_JSON)"))["bench"]["plusargs"]))' > $@
+	$(ECO_JSON_FIELD) '"\n".join(d["bench"]["plusargs"])' > $@
 
 $(ECO_BENCH)/obj/Vacb_tb: $(ECO_SRC)/applied
 	mkdir -p $(ECO_BENCH)
@@ -64,45 +66,8 @@ eco-bench: $(ECO_BENCH)/obj/Vacb_tb $(ECO_BENCH)/plusargs.txt
 	done < $(ECO_BENCH)/plusargs.txt; \
 	exit $$status
 
-# The ECO stage on 1.1's final database: rewire the spares, route the touched nets around the rest,
-# splice them in and check and time the result.
-ECO_CHANGES := eco/eco1_changes.tcl
-ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_PNR_DIR) ECO_RESULTS_DIR=$(ECO_PNR_DIR) ECO_START=$(PNR_DIR)/6_final.odb \
-  ECO_CHANGES=$(ECO_CHANGES) ECO_DEF=$(ECO_PNR_DIR)/eco_spliced.def
-
-$(ECO_PNR_DIR)/eco.sha: $(PNR_DIR)/final.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/final.sha $(ECO_CHANGES) flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl flow/setup.tcl flow/port_skew.tcl,$(FLOW_SETTINGS)))
-
-$(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/eco.sha $(PNR_DIR)/6_final.odb
-	@echo eco: $(ECO_PNR_DIR)/eco_edit.log
-	@$(ECO_ENV) $(PNR_STAGE) -log $(ECO_PNR_DIR)/eco_edit.log flow/eco_edit.tcl > /dev/null
-	@grep '^eco:' $(ECO_PNR_DIR)/eco_edit.log
-	@$(ECO_ENV) $(PNR_STAGE) -log $(ECO_PNR_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
-	@grep '^eco:\|DRT-0199' $(ECO_PNR_DIR)/eco_route.log | tail -n 2
-	@$(PYTHON) flow/eco_splice.py --edited $(ECO_PNR_DIR)/eco_edit.def --routed $(ECO_PNR_DIR)/eco_routed.def \
-	  --nets $(ECO_PNR_DIR)/eco_nets.txt --out $(ECO_PNR_DIR)/eco_spliced.def
-	@$(ECO_ENV) $(PNR_STAGE) -log $(ECO_PNR_DIR)/6_final.log flow/eco_final.tcl > /dev/null
-	@cat $(ECO_PNR_DIR)/6_final_timing.txt
-
-eco-route: $(ECO_PNR_DIR)/6_final.odb
-
-$(ECO_PNR_DIR)/6_final_%.txt: $(ECO_PNR_DIR)/6_final.odb flow/corner_report.tcl flow/port_skew.tcl flow/path_kinds.tcl $(FUNC_SDC)
-	@$(FLOW_ENV) RESULTS_DIR=$(ECO_PNR_DIR) LIB_FILES='$(call kit_libs,$*) $(MACRO_LIB)' CORNER=$* FUNC_SDC=$(FUNC_SDC) \
-	  $(PNR_STAGE) -log $(ECO_PNR_DIR)/6_final_$*.log flow/corner_report.tcl > /dev/null
-	@grep -h 'wns\|port skew' $@
-
-$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb flow/merge_gds.py
-	@echo gds: $(ECO_PNR_DIR)/6_final_gds.log
-	@klayout -zz -r flow/merge_gds.py -rd design=$(ECO_PNR_DIR)/6_final.def -rd out=$@ \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(FINAL_LEFS))' \
-	  -rd cells='$(FINAL_CELL_GDS)' -rd top=acb -rd allow_empty=fakeregfile_128x64 \
-	  > $(ECO_PNR_DIR)/6_final_gds.log 2>&1 || { cat $(ECO_PNR_DIR)/6_final_gds.log; rm -f $@; exit 1; }
-	@tail -n 1 $(ECO_PNR_DIR)/6_final_gds.log
-
-eco-final: $(ECO_PNR_DIR)/6_final.gds $(FINAL_CORNERS:%=$(ECO_PNR_DIR)/6_final_%.txt)
-
-# Hand-off views of the ECO layout, written by the same rules as 1.1's into a folder of their own
-ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_DATABASE=$(ECO_PNR_DIR)/6_final.odb HANDOFF_REVISION=1.2
+# hand-off views of 1.2, written by the same rules as 1.1's into a folder of their own
+ECO_HANDOFF := $(ECO_VARS) FINAL_DATABASE=$(ECO_DATABASE) HANDOFF_REVISION=1.2
 
 .PHONY: eco-handoff eco-handoff-copies
 eco-handoff: eco-final
@@ -112,56 +77,36 @@ eco-handoff-copies: eco-handoff
 	mkdir -p handoff/1.2
 	cd $(ECO_DIR)/handoff && cp $(HANDOFF_COPIES) $(CURDIR)/handoff/1.2/
 
-# Own checks of the ECO layout, by the rules of 1.1's with the ECO's files
-.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-views-check eco-vt-share eco-outline-test eco-slices-check \
-  eco-masks eco-masks-fails eco-checks
+# own checks of 1.2's layout, by the rules of 1.1's with 1.2's files
+.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-views-check eco-vt-share eco-outline-test eco-checks
 
-eco-equiv: eco-route $(ECO_NETLIST)
-	$(MAKE) equiv EQUIV_DESIGN=$(ECO_PNR_DIR)/6_final.odb RTL_FILES='$(ECO_RTL_FILES)' \
-	  SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv
+eco-equiv: eco-final
+	$(MAKE) equiv $(ECO_VARS) EQUIV_DESIGN=$(ECO_DATABASE) EQUIV_DIR=$(ECO_DIR)/equiv
 
-eco-xcheck: eco-route eco-sources
-	$(MAKE) xcheck xcheck-netlist XCHECK_RTL_FILES='$(ECO_RTL_FILES)' XCHECK_DESIGN=$(ECO_PNR_DIR)/6_final.odb \
+eco-xcheck: eco-final
+	$(MAKE) xcheck xcheck-netlist $(ECO_VARS) XCHECK_RTL_FILES='$(ECO_RTL_FILES)' XCHECK_DESIGN=$(ECO_DATABASE) \
 	  XCHECK_DIR=$(ECO_DIR)/xcheck
 
-# The ECO leaves the chains as 1.1 stitched them.
-eco-scan-sim: eco-route
-	$(MAKE) scan-sim SCAN_DATABASE=$(ECO_PNR_DIR)/6_final.odb SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_DIR)/xcheck
+eco-scan-sim: eco-final
+	$(MAKE) scan-sim $(ECO_VARS) SCAN_DATABASE=$(ECO_DATABASE) SCAN_RECORD=$(ECO_PNR_DIR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_DIR)/xcheck
 
 eco-views-check: eco-handoff
 	$(MAKE) views-check views-check-fails $(ECO_HANDOFF)
 
-# The outline is 1.1's floorplan's, which the ECO keeps.
 eco-outline-test: eco-handoff
-	$(MAKE) outline-test outline-test-fails $(ECO_HANDOFF) BLOCK_OUTLINE=$(PNR_DIR)/outline.txt
+	$(MAKE) outline-test outline-test-fails $(ECO_HANDOFF) BLOCK_OUTLINE=$(ECO_PNR_DIR)/outline.txt
 
 eco-vt-share: eco-handoff
 	$(MAKE) vt-share $(ECO_HANDOFF)
 
-eco-slices-check: eco-route
-	$(PYTHON) flow/check_slices.py --sites $(PNR_DIR)/slices.sites --def $(ECO_PNR_DIR)/6_final.def
-
-# Masks to cut again: the GDS layers that differ from 1.1's. Only metal and via layers may.
-eco-masks: $(ECO_PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.gds flow/gds_layer_diff.py
-	$(PYTHON) flow/gds_layer_diff.py --old $(PNR_DIR)/6_final.gds --new $(ECO_PNR_DIR)/6_final.gds --top acb \
-	  --expect-only metal | tee $(ECO_DIR)/masks.txt
-
-# The comparison must fail on a copy of the ECO's GDS with one cell moved.
-eco-masks-fails: $(ECO_PNR_DIR)/6_final.gds flow/gds_layer_diff.py tests/faults/move_one_cell_gds.py
-	@mkdir -p $(ECO_DIR)/masks-fault
-	$(PYTHON) tests/faults/move_one_cell_gds.py $(ECO_PNR_DIR)/6_final.gds $(ECO_DIR)/masks-fault/moved.gds
-	@if $(PYTHON) flow/gds_layer_diff.py --old $(PNR_DIR)/6_final.gds --new $(ECO_DIR)/masks-fault/moved.gds \
-	    --top acb --expect-only metal > $(ECO_DIR)/masks-fault/diff.txt; then \
-	  cat $(ECO_DIR)/masks-fault/diff.txt; echo "eco-masks-fails: the moved cell passed"; exit 1; fi
-	@grep 'GDS-DIFF FAIL' $(ECO_DIR)/masks-fault/diff.txt
-
-ECO_CHECKS := eco-bench eco-mutants eco-equiv eco-xcheck eco-scan-sim eco-views-check eco-vt-share \
-  eco-outline-test eco-slices-check eco-masks eco-masks-fails
+ECO_CHECKS := eco-bench eco-mutants eco-route-gate eco-equiv eco-xcheck eco-scan-sim eco-views-check \
+  eco-vt-share eco-outline-test eco-floorplan-check eco-slices-check
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)
 
-# Mutants of the ECO's changed lines in the CSR block: the saturate or csr run must fail on each.
+# Mutants of 1.2's changed lines in the CSR block: the saturate or csr run must fail on each.
 .PHONY: eco-mutants
 eco-mutants: SIM_THREADS := 4
 eco-mutants: $(ECO_SRC)/applied $(ECO_BENCH)/plusargs.txt

@@ -3,7 +3,7 @@ Applied by make to a copy of the RTL under the build folder; rtl/ keeps release 
 
 --- a/rtl/acb_csr.sv
 +++ b/rtl/acb_csr.sv
-@@ -379,6 +379,11 @@
+@@ -380,6 +380,11 @@
    end
  
    // Event counters
@@ -15,7 +15,7 @@ Applied by make to a copy of the RTL under the build folder; rtl/ keeps release 
    logic [15:0] drop_count;
    logic [15:0] start_errors;
    logic [15:0] beat_errors;
-@@ -388,7 +393,7 @@
+@@ -389,7 +394,7 @@
  
    acb_clock_gate u_drop_gate (
      .clk         (clk),
@@ -24,7 +24,7 @@ Applied by make to a copy of the RTL under the build folder; rtl/ keeps release 
      .test_enable (scan_en),
      .gated_clk   (drop_clk)
    );
-@@ -405,7 +410,7 @@
+@@ -406,7 +411,7 @@
  
    acb_clock_gate u_start_errors_gate (
      .clk         (clk),
@@ -33,7 +33,7 @@ Applied by make to a copy of the RTL under the build folder; rtl/ keeps release 
      .test_enable (scan_en),
      .gated_clk   (start_errors_clk)
    );
-@@ -422,7 +427,7 @@
+@@ -423,7 +428,7 @@
  
    acb_clock_gate u_beat_errors_gate (
      .clk         (clk),
@@ -42,7 +42,7 @@ Applied by make to a copy of the RTL under the build folder; rtl/ keeps release 
      .test_enable (scan_en),
      .gated_clk   (beat_errors_clk)
    );
-@@ -487,7 +492,7 @@
+@@ -488,7 +493,7 @@
      read_value = '0;
      read_mapped = 1'b1;
      case (read_word)

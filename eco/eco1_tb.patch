@@ -3,7 +3,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
 
 --- a/tb/acb_tb.sv
 +++ b/tb/acb_tb.sv
-@@ -586,6 +586,13 @@
+@@ -597,6 +597,13 @@
      actions.sort() with (item.at);
    endfunction
  
@@ -17,7 +17,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    function automatic void update_status(longint n, bit start_accepted);
      bit arm_set;
      bit [2:0] status_clear;
-@@ -614,6 +621,8 @@
+@@ -625,6 +632,8 @@
        status_unknown = '0;
        counter_unknown = '0;
        actions.delete();
@@ -26,7 +26,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
        return;
      end
      if (arm_set)
-@@ -630,9 +639,9 @@
+@@ -641,9 +650,9 @@
      st_done = (st_done && !status_clear[0]) || event_done;
      st_overflow = (st_overflow && !status_clear[1]) || event_drop;
      st_error = (st_error && !status_clear[2]) || event_start_refused || event_beat_refused;
@@ -39,7 +39,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    endfunction
  
    // Core cycle
-@@ -724,6 +733,20 @@
+@@ -736,6 +745,20 @@
      end else begin
        start_accepted = take_inputs(n);
        update_completion(n);
@@ -60,7 +60,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
      end
      core_reset_previous = reset_edge;
  
-@@ -734,7 +757,7 @@
+@@ -746,7 +769,7 @@
  
    function automatic logic [31:0] csr_register(logic [11:0] address);
      case ({address[11:2], 2'b00})
@@ -69,7 +69,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
        REG_IRQ_ENABLE: return irq_enable;
        REG_LAYER_CFG: return shadow_cfg;
        REG_LAYER_BEATS: return shadow_beats;
-@@ -1609,6 +1632,12 @@
+@@ -1621,6 +1644,12 @@
      test_finished = 1'b1;
    end
  
@@ -82,7 +82,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    // Run control
  
    longint watchdog_cycles = 60000;
-@@ -1637,7 +1666,7 @@
+@@ -1649,7 +1678,7 @@
  
      // the testbench sets no parameter of the design, so it learns the lane count
      csr_read(REG_ID, id_value);
@@ -91,7 +91,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
          id_value[1:0] != 2'b0)
        fail($sformatf("ID reads %h, no lane count between 4 and %0d", id_value, LANES));
      else
-@@ -1654,6 +1683,7 @@
+@@ -1666,6 +1695,7 @@
        "resets": test_index = 7;
        "model": test_index = 8;
        "random": test_index = 9;
@@ -101,7 +101,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
      if (test_index > 0)
 --- a/tb/acb_tb_tests.svh
 +++ b/tb/acb_tb_tests.svh
-@@ -478,7 +478,7 @@
+@@ -560,7 +560,7 @@
    wait_cycles(4);
  endtask
  
@@ -110,7 +110,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
  
  // Reads after 2^k - 1 and 2^k events show every bit clear and set and every carry
  function automatic void wrap_points(ref int points[$]);
-@@ -492,11 +492,14 @@
+@@ -574,11 +574,14 @@
    points.push_back(65537);
  endfunction
  
@@ -127,7 +127,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
  endtask
  
  task automatic counter_wrap();
-@@ -574,7 +577,7 @@
+@@ -656,7 +659,7 @@
  
    // identity and reset values
    csr_read(REG_ID, value);
@@ -136,7 +136,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    foreach (descriptor[k])
      csr_check(descriptor[k]);
    check_all_registers();
-@@ -607,7 +610,7 @@
+@@ -689,7 +692,7 @@
    axi_write(REG_ID, 32'h0, 4'hF, 0, response, aborted);
    require(response == RESP_OKAY, "write to ID not answered OKAY");
    csr_read(REG_ID, value);
@@ -145,7 +145,7 @@ Applied by make after eco1_rtl.patch to the copy under the build folder; tb/ kee
    foreach (descriptor[k])
      csr_check(descriptor[k]);
  
-@@ -718,10 +721,305 @@
+@@ -800,10 +803,305 @@
    csr_check(REG_LAYER_BEATS);
    check_all_registers();
  

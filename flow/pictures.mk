@@ -34,8 +34,3 @@ unit-picture: runs/$(PICTURE_PREFIX)units.png
 
 congestion-picture: runs/$(PICTURE_PREFIX)congestion.png
 
-# ECO close-up
-.PHONY: eco-picture
-eco-picture:
-	$(PYTHON) flow/eco_picture.py --old $(PNR_DIR)/6_final.gds --new $(ECO_PNR_DIR)/6_final.gds \
-	  --cells $(ECO_PNR_DIR)/eco_cells.txt --colors 64 --out runs/eco1.png

@@ -34,6 +34,7 @@ module acb_csr #(
   input  logic        beat_refused,
   input  logic        layer_busy,
   output logic        armed,
+  output logic        core_csr_rst_n,
   output logic [1:0]  cfg_fold,
   output logic        cfg_mode,
   output logic [4:0]  cfg_shift,
@@ -302,8 +303,8 @@ module acb_csr #(
   // two CSR edges, too little for its fan-out, so the core-side flops take it
   // through one core register. Because csr_rst_n changes only after a CSR
   // edge, they still enter and leave reset at the same CSR edges as the CSR
-  // flops.
-  logic core_csr_rst_n;
+  // flops. The layer control refuses a start while the copy is low, because
+  // ARMED and the descriptor are in reset at the edge that would take it.
 
   always_ff @(posedge clk) begin
     core_csr_rst_n <= csr_rst_n;

@@ -1,9 +1,10 @@
 // Drain: per-lane formatting and the four-result output buffer, with layer completion.
 // Results of last-pass beats enter D1 from the lanes' result registers, are formatted
 // in D1 and D2 and reach the buffer, whose output register drives the link and whose
-// three entries are written and read round-robin. Layer completion counts results
-// in and out: each layer's last beat leaves a threshold in a queue, and the layer is
-// reported once that many results have left, one report per cycle in layer order.
+// three entries are written and read round-robin. Layer completion counts the results
+// that the buffer keeps and those that transfer: each layer's last beat leaves a
+// threshold in a queue, and the layer is reported once that many results have
+// transferred, one report per cycle in layer order.
 module acb_drain #(
   parameter int LANES = 32
 ) (
@@ -181,7 +182,6 @@ module acb_drain #(
   logic       queue_push;
   logic       queue_pop;
   logic       drop;
-  logic       leave;
   logic [2:0] entry_load;
 
   assign queue_empty = (queue_count_q == 2'd0);
@@ -190,7 +190,6 @@ module acb_drain #(
   assign queue_pop   = out_valid_q && drain_ready && !queue_empty;
   assign queue_push  = d2_valid_q && out_valid_q && (drain_ready ? !queue_empty : !queue_full);
   assign drop        = d2_valid_q && out_valid_q && queue_full && !drain_ready;
-  assign leave       = drain_ready ? out_valid_q : (d2_valid_q && queue_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,45 +335,82 @@ module acb_drain #(
   end
 
   // layer completion
-  logic [4:0] entered_q;
-  logic [4:0] left_q;
+  //
+  // kept_q counts the results that entered the buffer, and sent_q those that
+  // transferred. A dropped result is younger than the four in the buffer, so
+  // it takes no place in either count, and a layer is complete once every
+  // result kept ahead of its last beat, and that beat's own, has transferred.
+  // At S5 the last beat leaves a threshold in the queue that counts the
+  // results in D1 and D2 and the beat's own as kept. A marker follows the beat
+  // and, in the cycle after its D2 cycle, when every result up to the beat has
+  // been kept or dropped, writes the exact count over it. The early value is
+  // never below the exact one and differs from it only after a drop, when the
+  // layer still waits on four results in the buffer. kept_q takes a drop off
+  // one cycle late, from result_dropped_q, so that no threshold waits on
+  // drain_ready, which arrives late and already drives the buffer's gates.
+  logic [4:0] kept_q;
+  logic [4:0] sent_q;
   logic [4:0] threshold;
   logic [4:0] threshold_q [8];
   logic [3:0] push_pointer_q;
   logic [3:0] pop_pointer_q;
   logic       layer_push;
+  logic       mark_d1_q;
+  logic       mark_d2_q;
+  logic       mark_d3_q;
+  logic [2:0] mark_d1_slot_q;
+  logic [2:0] mark_d2_slot_q;
+  logic [2:0] mark_d3_slot_q;
   logic [4:0] head_distance;
   logic       head_reached;
   logic       layer_done_q;
   logic       result_dropped_q;
 
-  // Before the head is reached, its threshold is at most six results ahead of
-  // those that have left, and once reached it is reported within eight cycles, so
-  // the five-bit distance is below 16 exactly when the head is reached.
+  // Before the head is reached, its threshold is at most eight results ahead of
+  // those that have transferred, and once reached it is reported within eight
+  // cycles, so the five-bit distance is below 16 exactly when the head is reached.
   assign layer_push    = s5_valid_q && s5_layer_last_q;
-  assign threshold     = entered_q + {4'd0, s5_drain};
-  assign head_distance = left_q - threshold_q[pop_pointer_q[2:0]];
+  assign threshold     = kept_q + {4'd0, d2_valid_q} + {4'd0, d1_valid_q} + {4'd0, s5_drain};
+  assign head_distance = sent_q - threshold_q[pop_pointer_q[2:0]];
   assign head_reached  = (push_pointer_q != pop_pointer_q) && (head_distance < 5'd16);
 
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
-      entered_q        <= 5'd0;
-      left_q           <= 5'd0;
+      kept_q           <= 5'd0;
+      sent_q           <= 5'd0;
       push_pointer_q   <= 4'd0;
       pop_pointer_q    <= 4'd0;
+      mark_d1_q        <= 1'b0;
+      mark_d2_q        <= 1'b0;
+      mark_d3_q        <= 1'b0;
       result_dropped_q <= 1'b0;
     end else begin
-      entered_q        <= threshold;
-      left_q           <= left_q + {4'd0, leave};
+      kept_q           <= kept_q + {4'd0, d2_valid_q} - {4'd0, result_dropped_q};
+      sent_q           <= sent_q + {4'd0, out_valid_q && drain_ready};
       push_pointer_q   <= push_pointer_q + {3'd0, layer_push};
       pop_pointer_q    <= pop_pointer_q + {3'd0, head_reached};
+      mark_d1_q        <= layer_push;
+      mark_d2_q        <= mark_d1_q;
+      mark_d3_q        <= mark_d2_q;
       result_dropped_q <= drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (layer_push) begin
-      threshold_q[push_pointer_q[2:0]] <= threshold;
+    mark_d1_slot_q <= push_pointer_q[2:0];
+    mark_d2_slot_q <= mark_d1_slot_q;
+    mark_d3_slot_q <= mark_d2_slot_q;
+  end
+
+  // The marker's slot was pushed three cycles earlier, so it is never the slot
+  // that a push writes in the same cycle.
+  for (genvar q = 0; q < 8; q++) begin : g_threshold
+    always_ff @(posedge clk) begin
+      if (layer_push && push_pointer_q[2:0] == 3'(q)) begin
+        threshold_q[q] <= threshold;
+      end else if (mark_d3_q && mark_d3_slot_q == 3'(q)) begin
+        threshold_q[q] <= kept_q - {4'd0, result_dropped_q};
+      end
     end
   end
 

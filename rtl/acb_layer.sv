@@ -1,8 +1,9 @@
 // Layer control: ingress tags, start acceptance and beat counting.
-// A start is taken while ARMED is set, no layer is taking beats (or this
-// cycle holds the active layer's last beat) and fewer than eight layers are
-// unfinished. The taken start copies the descriptor, and every beat of the
-// layer carries its fold, mode, shift, row and last-beat flag into S1.
+// A start is taken while ARMED is set and the core-side CSR flops are out of
+// reset, no layer is taking beats (or this cycle holds the active layer's last
+// beat) and fewer than eight layers are unfinished. The taken start copies
+// the descriptor, and every beat of the layer carries its fold, mode, shift,
+// row and last-beat flag into S1.
 
 module acb_layer (
   input  logic        clk,
@@ -14,6 +15,7 @@ module acb_layer (
   input  logic [1:0]  psum_group,
   input  logic        layer_start,
   input  logic        armed,
+  input  logic        core_csr_rst_n,
   input  logic [1:0]  cfg_fold,
   input  logic        cfg_mode,
   input  logic [4:0]  cfg_shift,
@@ -74,7 +76,7 @@ module acb_layer (
   assign beat_taken = s0_valid & layer_busy;
   assign final_beat = beat_taken & (beats_left == '0);
   assign beat_refused = s0_valid & ~layer_busy;
-  assign start_allowed = armed & (~layer_busy | final_beat) & ~unfinished[3];
+  assign start_allowed = armed & core_csr_rst_n & (~layer_busy | final_beat) & ~unfinished[3];
   assign start_taken = s0_start & start_allowed;
   assign start_refused = s0_start & ~start_allowed;
 

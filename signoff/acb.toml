@@ -126,3 +126,13 @@ needs = ["build/pnr/1_floorplan.def", "build/pnr/2_3_place.def"]
 patch = "tests/faults/late_bank_write.patch"
 fails = "bench"
 release = true
+
+# a start decided in the cycle that ends at the first CSR-reset edge is taken
+[[fault]]
+patch = "tests/faults/start_in_csr_reset.patch"
+fails = "bench"
+
+# a dropped result counts as transferred at once, ahead of the four results in the buffer
+[[fault]]
+patch = "tests/faults/drop_counts_at_once.patch"
+fails = "bench"

@@ -139,3 +139,8 @@ release = true
 [[fault]]
 patch = "tests/faults/grade_counter_wraps.patch"
 fails = "bench"
+
+# the grade's drain counts a dropped result as transferred at once
+[[fault]]
+patch = "tests/faults/grade_drop_counts_at_once.patch"
+fails = "bench"

@@ -57,6 +57,7 @@ module acb #(
   logic        beat_refused;
   logic        layer_busy;
   logic        armed;
+  logic        core_csr_rst_n;
   logic        result_dropped;
   logic [1:0]  cfg_fold;
   logic        cfg_mode;
@@ -111,6 +112,7 @@ module acb #(
     .beat_refused   (beat_refused),
     .layer_busy     (layer_busy),
     .armed          (armed),
+    .core_csr_rst_n (core_csr_rst_n),
     .cfg_fold       (cfg_fold),
     .cfg_mode       (cfg_mode),
     .cfg_shift      (cfg_shift),
@@ -135,6 +137,7 @@ module acb #(
     .psum_group    (psum_group),
     .layer_start   (layer_start),
     .armed         (armed),
+    .core_csr_rst_n (core_csr_rst_n),
     .cfg_fold      (cfg_fold),
     .cfg_mode      (cfg_mode),
     .cfg_shift     (cfg_shift),
