@@ -33,8 +33,9 @@ shift mode both ports carry the same 100 MHz scan clock.
 
 The insertion delay of each clock is the mean clock arrival at its port
 registers, the 2,621 registers on ``clk`` and the 206 on ``csr_clk`` that face
-a port. The top balances its own tree to these figures. They are the same in
-the shift mode.
+a port. The top keeps the two port edges within 20 ps and takes the difference
+between the insertion delays from the timing views; it does not offset the
+ports to balance it. The insertion delays are the same in the shift mode.
 
 ======  ==============  ==============
 Corner  ``clk``         ``csr_clk``

@@ -152,8 +152,8 @@ layer becomes complete in cycle k, the later of these two:
 
 * the cycle whose closing edge writes the layer's last beat (its cycle 5), or,
   if that beat has the last-pass flag, the cycle in which its result leaves,
-* the cycle in which the youngest result ahead of that beat leaves, if one
-  is still in the block.
+* the cycle in which the last of the results ahead of that beat leaves, if
+  any is still in the block.
 
 ``layer_done`` is then high in exactly one cycle for that layer, in cycle k+1,
 k+2 or k+3, or later only while earlier completions are still waiting to be
@@ -203,6 +203,9 @@ The slave decodes a 12-bit byte address and ignores bits [1:0]. Data is 32
 bits wide and WSTRB is honoured per byte. There are no protection ports.
 
 While the slave holds no write, ``axil_awready`` and ``axil_wready`` are high.
+After its handshake, ``axil_awready`` (or ``axil_wready``) stays low until the
+cycle after the response is accepted, and the other ready stays high until its
+own handshake.
 It takes the address and the data in either order or together, holds one
 write at a time, and takes no further address or data until that write's
 response has been accepted. The write is performed at the first ``csr_clk``
@@ -243,12 +246,12 @@ Offset  Register      Bits     Field       Access      Meaning
 0x008                 [1]      OVERFLOW    W1C         a result was dropped
 0x008                 [2]      ERROR       W1C         a start or a beat was refused
 0x008                 [3]      ARMED       RO          a descriptor is armed
-0x008                 [4]      BUSY        RO          a layer is taking beats
+0x008                 [4]      BUSY        RO          a layer is taking beats: 1 from the cycle after an accepted start's decision cycle through the last beat's cycle 0
 0x00C   IRQ_ENABLE    [2:0]    ENABLE      RW          enables for DONE, OVERFLOW, ERROR
 0x010   DROP_COUNT    [15:0]   COUNT       RO, WC      dropped results
 0x014   START_ERRORS  [15:0]   COUNT       RO, WC      refused starts
 0x018   BEAT_ERRORS   [15:0]   COUNT       RO, WC      beats outside a layer
-0x020   LAYER_CFG     [1:0]    FOLD        RW          group size 1, 2, 4 (3 acts as 2)
+0x020   LAYER_CFG     [1:0]    FOLD        RW          group size 1, 2, 4 (3 acts as 4)
 0x020                 [4]      MODE        RW          0 INT32, 1 INT8
 0x020                 [12:8]   SHIFT       RW          INT8 right shift, 0 to 31
 0x024   LAYER_BEATS   [23:0]   BEATS_M1    RW          beats per layer minus one

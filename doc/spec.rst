@@ -196,7 +196,7 @@ Fold
 ====
 
 The FOLD field of the layer sets the fold group size f to 1, 2 or 4 (field
-values 0, 1 and 2, with 3 acting as 2). Lane f*j is the result lane of its
+values 0, 1 and 2, with 3 acting as 4). Lane f*j is the result lane of its
 group and adds the sum of psum lanes f*j to f*j+f-1. The other lanes of the
 group are non-result lanes. They add zero to their stored sum and write it
 back unchanged, also on a first pass, and their drain slots are zero.
@@ -738,13 +738,13 @@ once. The grade's files are kept as plain files rather than as a third patch
 on top of 1.2's for three reasons: the grade has new base layers, so it is
 the base of the next metal-only fixes, which patch it as 1.2's patch does
 ``rtl/``; the restructuring that timing may ask for is a rewrite of whole
-expressions, which reads better as code than as a patch of a patch; and
-``rtl/`` and ``eco/eco1_*.patch`` stay untouched, so 1.1 and 1.2 rebuild bit
-for bit from the same commit. The equivalence checker proves the grade's
+expressions, which reads better as code than as a patch of a patch; and a
+change for the grade's timing leaves ``rtl/`` and ``eco/eco1_*.patch``, and
+so 1.1 and 1.2, as they are. The equivalence checker proves the grade's
 synthesized and routed netlists equal to 1.2's patched RTL, which ties the
 two trees together whatever the grade's text. The testbench is 1.2's
-(``tb/`` with ``eco/eco1_tb.patch``), unchanged, run on the grade's RTL and
-netlists.
+(``tb/`` with ``tb/acb_tb_fixes.patch`` and ``eco/eco1_tb.patch``),
+unchanged, run on the grade's RTL and netlists.
 
 Synthesis reads the grade's constraints, so the adders' carry networks are
 built for 606 ps rather than 666.7 ps: the synthesis of the flow's first
