@@ -16,6 +16,12 @@ OWN_CHECKS :=
 .DELETE_ON_ERROR:
 .PHONY: kit synth early-synth early signoff ci clean FORCE
 
+# The bank macro and its simulation model, ahead of the flow's makefile, which reads them. A
+# derivative names its own bank on make's command line.
+BANK_MACRO ?= fakeregfile_128x64
+BANK_MODEL ?= tb/fakeregfile_128x64.sv
+export BANK_MACRO
+
 include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
@@ -73,11 +79,7 @@ $(BENCH_BINARY): SIM_VERILATOR_CMD += -I$(TB_SRC)/tb
 bench-four-state: $(TB_SRC)/applied
 bench-four-state: SIM_CMD += -I$(TB_SRC)/tb
 
-# The bank macro, its simulation model, and a copy of its Liberty with the specified power. A
-# derivative names its own bank on make's command line.
-BANK_MACRO ?= fakeregfile_128x64
-BANK_MODEL ?= tb/fakeregfile_128x64.sv
-export BANK_MACRO
+# A copy of the bank's Liberty with the specified power
 KIT_DIR := $(BUILD)/kit
 MACRO_LIB := $(KIT_DIR)/$(BANK_MACRO).lib
 MACRO_LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(BANK_MACRO).lib
