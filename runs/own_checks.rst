@@ -60,9 +60,9 @@ folder and are not kept.
      - the abstract, the OVERLAP layer and a small top placed round the block
      - one pin moved inside the L; an OVERLAP shape over the whole box (``make outline-test-fails``)
      - ``pin off the L's edges: psum_valid``; ``OVERLAP shapes cover 9143.41 um2 outside the L``
-   * - ``eco-masks``
+   * - ``eco-masks`` (in ``eco/metal_eco.mk``, outside the build since the control fixes)
      - 1.1's and 1.2's GDS, layer by layer
-     - 1.2's GDS with one flop moved by a site (``make eco-masks-fails``)
+     - 1.2's GDS with one flop moved by a site (``make eco-masks-fails``, at commit 0641e28)
      - ``GDS-DIFF FAIL: base layers differ``, naming well, fin, gate, gate cut, active, implants,
        LIG, LISD, threshold and boundary layers, exit 1
    * - ``eco-mutants``
@@ -104,12 +104,25 @@ folder and are not kept.
      - stops before any build on the first mutant found 0 times, exit 1; the unchanged copy fails
        on ``unknown test nosuch``, exit 1
 
-Sign-off plants five faults of its own in these checks on every release run (``[[fault]]`` in
+   * - testbench additions (``tb/acb_tb_fixes.patch``), runs ``resets`` and ``drain``
+     - the RTL of each release
+     - the RTL of commit 0696f7c, before the control fixes, in all four releases
+     - ``resets`` fails (``drain_valid high with no result due (row 8 group 0)``) and ``drain``
+       fails (``layer_done for A in cycle 25, A completes in cycle 25``) in each
+   * - ``fix-mutants``
+     - 1.1's RTL and its composed bench
+     - 30 mutants of the lines of the control fixes
+     - each fails some run (``resets``, ``drain`` or others); the unchanged copy passes first
+
+Sign-off plants seven faults of its own in these checks on every release run (``[[fault]]`` in
 ``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
-share pushed to 30%, the notch moved and a bank write three cycles late. The last runs only with
-``--release``, since it runs the bench twice. The grade's configuration (``signoff/acb_1650.toml``)
+share pushed to 30%, the notch moved and a bank write three cycles late, and two more in the RTL:
+a start that ignores the core copy of the CSR reset and a drop counted as transferred at once. The
+late bank write runs only with ``--release``, since it runs the bench twice. The grade's configuration (``signoff/acb_1650.toml``)
 plants the same four faults of the layout checks in the grade's build folder, a late bank write in
-the grade's RTL and counters that still wrap, six in all. The derivative's (``signoff/acb_r64.toml``) plants
+the grade's RTL, counters that still wrap and the grade's drain counting a drop at once, seven in
+all. 1.2's (``signoff/acb_eco1.toml``) plants the four in its own build folder, a late bank write
+and counters that still wrap. The derivative's (``signoff/acb_r64.toml``) plants
 the four in its own build folder, a box over the die limit, a late bank write in its RTL and a
 level-0 row sum that stops at row 63 instead of wrapping, seven in all.
 

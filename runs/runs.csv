@@ -54,3 +54,7 @@ g8,2026-12-26,f5e4dbc,40,final,-10.6,-41.2,7.0,0,7890,0,35990.4,70724,the layout
 so-10,2026-12-27,4ba6ea7,40,signoff,3.6,0.0,2.7,0,,0,35990.4,70724,release run of 1.3 with 1.1 and 1.2 from a fresh clone (started at e6f36cd; moved to 4ba6ea7 for the grade recorded figures and equivalence rule); SIGNOFF PASS acb_1650 (32) and acb (31) and acb_eco1 (32); own checks all passed; exit 0 in 174 min
 r1,2026-12-27,a4a806f,40,final,14.5,0.0,6.0,0,1971,0,33854.8,68984,first layout of the 64-row derivative (release 1.4): outline derived at 62% and frozen (box 34685 um2); banks on 32.4 um with M6 3.2 um up; slices split over both pin groups; loop +26.6 ps at SS
 so-11,2026-12-27,0641e28,40,signoff,19.3,0.0,5.5,0,,0,33854.8,68984,release run of 1.4 with 1.1 1.2 and 1.3 from a fresh clone at one commit from start to end; SIGNOFF PASS acb_r64 (31) acb (31) acb_eco1 (32) acb_1650 (32); own checks all passed; exit 0 in 201 min
+p40-33,2026-12-27,f7dabad,40,final,15.3,0.0,7.1,0,8932,0,35990.4,68680,layout of release 1.1 with the control fixes (start refused at the first CSR-reset edge; completion counts kept and transferred results); sign-off setup +19.7 ps and hold +5.3 ps
+e1,2026-12-27,f7dabad,40,final,5.3,0.0,7.2,0,9095,0,35990.4,70101,layout of release 1.2 with the control fixes from its own netlist with 1.1's flow and settings instead of the metal-only ECO on 1.1; sign-off setup +18.8 ps and hold +6.0 ps
+g9,2026-12-27,f7dabad,40,final,-1.4,-2.6,7.1,0,9423,0,35990.4,70915,layout of release 1.3 with the control fixes; the first try (thresholds chosen by drain_ready) closed drain_ready into the drain's clock gates at -16.0 ps at SS; with drops taken off one cycle late sign-off setup +10.4 ps and hold +6.1 ps
+r2,2026-12-27,f7dabad,40,final,18.1,0.0,7.0,0,2446,0,33854.8,67999,layout of release 1.4 with the control fixes; sign-off setup +23.2 ps and hold +4.3 ps
