@@ -77,6 +77,23 @@ configuration, and the grade's own drain fault in its configuration.
 Layout
 ------
 
+Sign-off's recorded figures of each release before the fixes (so-11, commit 0641e28) and after
+(so-12, commit 9f03082):
+
+======================  ==========================  ==========================  ==========================  ==========================
+Figure                  1.1                         1.2                         1.3                         1.4
+======================  ==========================  ==========================  ==========================  ==========================
+Setup at SS             +18.4 / +19.7 ps            +18.4 / +18.8 ps            +3.6 / +10.4 ps             +19.3 / +23.2 ps
+Hold, worst corner      +5.9 / +5.3 ps              +5.5 / +6.0 ps              +2.7 / +6.1 ps              +5.5 / +4.3 ps
+Synthesized cells       58,190 / 58,085             58,169 / 58,163             59,343 / 59,408             57,939 / 57,929
+Cell area               12,311.3 / 12,370.5 um2     12,311.3 / 12,488.3 um2     12,533.6 / 12,624.3 um2     12,338.4 / 12,270.0 um2
+Wire length             735,453 / 729,303 um        735,780 / 736,067 um        742,914 / 742,646 um        698,301 / 701,442 um
+Power at the workload   110.3 / 110.7 mW            110.3 / 111.9 mW            123.8 / 125.3 mW            111.2 / 110.6 mW
+======================  ==========================  ==========================  ==========================  ==========================
+
+The synthesized cell counts differ by under 0.2% in each release. 1.2, laid out with 1.1's
+settings, takes 1.2 mW more than 1.1 and has 1,027 more hold cells (3,555 against 2,528).
+
 1.2's metal-only ECO rewired spare cells by the net names of 1.1's old netlist, which the new
 netlist no longer has, and the completion logic needs new registers. So every release was laid
 out again from its own netlist, 1.2 with 1.1's flow and settings, keeping 1.1's outline, pins and
