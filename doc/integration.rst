@@ -9,9 +9,77 @@ unit in the notch of its L-shaped outline. Its ports, registers and
 cycle-level rules are in *Silkworm-ACB interface*, and its architecture,
 floorplan and grid in *Silkworm-ACB specification*.
 
-Unless another run is named, the figures below come from the release run
-so-4 on layout p40-13 (*so-4: release run on layout p40-13*), where every
-check of sign-off passed in both modes at SS, TT and FF.
+Unless another run is named, the figures below are release 1.1's, from the
+release run so-12 on layout p40-33 (*so-12: release run of the control
+fixes*), where every check of sign-off passed in both modes at SS, TT and FF.
+The same run signed off releases 1.2, 1.3 and 1.4, and `Releases`_ gives the
+figures of each.
+
+Releases
+========
+
+The four releases share the interface, the edges of the L and the pin order.
+1.2 and 1.3 keep 1.1's outline and pins, and 1.4 has a smaller L with one pin
+fewer, so the top gives it a slot of its own. Each release's lane note in
+``handoff/`` places its banks and pins. The figures below come from the
+release run so-12, which signed off all four as they stand. The insertion
+delay is the mean clock arrival at the port registers, and the distance is
+the largest of any port register from that mean, against a limit of a twentieth
+of its clock's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (layout p40-33)
+     - 1.2 (layout e1)
+     - 1.3 (layout g9)
+     - 1.4 (layout r2)
+   * - ``clk``, ``csr_clk`` period
+     - 666.667, 1,333.333 ps
+     - 666.667, 1,333.333 ps
+     - 606.061, 1,212.121 ps
+     - 666.667, 1,333.333 ps
+   * - Port budgets: ``psum_*``, ``drain_*``, sideband, ``axil_*``
+     - 300, 267, 333, 733 ps
+     - 300, 267, 333, 733 ps
+     - 272.7, 242.4, 303.0, 666.7 ps; ``csr_rst_n`` and ``irq`` timed against ``clk``
+     - 300, 267, 333, 733 ps
+   * - Insertion delay of ``clk`` at SS / TT / FF
+     - 288.3 / 213.2 / 170.2 ps
+     - 283.5 / 210.9 / 169.8 ps
+     - 305.2 / 224.7 / 178.5 ps
+     - 279.3 / 207.6 / 167.0 ps
+   * - Insertion delay of ``csr_clk`` at SS / TT / FF
+     - 288.7 / 212.6 / 167.7 ps
+     - 297.7 / 219.0 / 172.6 ps
+     - 314.5 / 231.2 / 182.0 ps
+     - 291.9 / 214.7 / 169.3 ps
+   * - Port registers' largest distance from the mean, ``clk``, SS / TT / FF
+     - 22.9 / 18.5 / 16.7 ps
+     - 17.7 / 15.5 / 14.7 ps
+     - 12.7 / 11.7 / 11.3 ps
+     - 15.9 / 12.0 / 11.4 ps
+   * - Port registers' largest distance from the mean, ``csr_clk``, SS / TT / FF
+     - 5.8 / 4.1 / 3.4 ps
+     - 5.3 / 3.4 / 3.0 ps
+     - 4.1 / 3.5 / 3.1 ps
+     - 3.2 / 2.6 / 2.3 ps
+   * - Static drop, VDD / VSS
+     - 1.82% (12.7 mV) / 1.45% (10.2 mV)
+     - 1.50% (10.5 mV) / 1.34% (9.3 mV)
+     - 1.66% (11.6 mV) / 1.47% (10.3 mV)
+     - 1.39% (9.8 mV) / 1.55% (10.8 mV)
+   * - Outline
+     - 252.72 x 145.80 um less a 126.36 x 72.36 um notch
+     - 1.1's
+     - 1.1's
+     - 245.16 x 141.48 um less a 122.04 x 70.20 um notch
+   * - Signal pins
+     - 2,714
+     - 2,714, 1.1's order
+     - 2,714, 1.1's order
+     - 2,713 (``drain_row`` has 6 bits), 1.1's edges and order
 
 Clocks
 ======
@@ -32,7 +100,7 @@ and 8 ps elsewhere), so a larger offset at the ports is not covered. In the
 shift mode both ports carry the same 100 MHz scan clock.
 
 The insertion delay of each clock is the mean clock arrival at its port
-registers, the 2,621 registers on ``clk`` and the 206 on ``csr_clk`` that face
+registers, the 2,618 registers on ``clk`` and the 206 on ``csr_clk`` that face
 a port. The top keeps the two port edges within 20 ps and takes the difference
 between the insertion delays from the timing views; it does not offset the
 ports to balance it. The insertion delays are the same in the shift mode.
@@ -40,14 +108,14 @@ ports to balance it. The insertion delays are the same in the shift mode.
 ======  ==============  ==============
 Corner  ``clk``         ``csr_clk``
 ======  ==============  ==============
-SS      293.1 ps        312.6 ps
-TT      219.2 ps        230.2 ps
-FF      177.0 ps        181.6 ps
+SS      288.3 ps        288.7 ps
+TT      213.2 ps        212.6 ps
+FF      170.2 ps        167.7 ps
 ======  ==============  ==============
 
 The port registers stay close to that mean. The largest distance on ``clk`` is
-13.5 ps at SS (10.3 ps at TT, 9.9 ps at FF), against the 33.3 ps that
-sign-off allows. On ``csr_clk`` it is 2.5 ps at SS against 66.7 ps.
+22.9 ps at SS (18.5 ps at TT, 16.7 ps at FF), against the 33.3 ps that
+sign-off allows. On ``csr_clk`` it is 5.8 ps at SS against 66.7 ps.
 
 Port budgets
 ============
@@ -103,8 +171,8 @@ corner. The notch runs from (126.36, 73.44) to the north-east corner
 (252.72, 145.80) and is 126.36 x 72.36 um. This leaves a west leg 126.36 um
 wide over the full height and a south leg 73.44 um high under the notch.
 
-The 2,714 signal pins lie on four edges. The counts are those of the p40-13
-layout. The floorplan places the pins, so they are the same in every layout
+The 2,714 signal pins lie on four edges. The counts are those of layout
+p40-33. The floorplan places the pins, so they are the same in every layout
 of this floorplan.
 
 .. list-table::
@@ -159,8 +227,9 @@ west leg run from y = 1.07 to 144.73 um, and the 12 over the south leg's east
 part stop at 72.44 um, under the notch. The grid below them is described in
 *Silkworm-ACB specification*, section Power grid and layers.
 
-The static drop is 1.57% on VDD (11.0 mV) and 1.39% on VSS (9.8 mV), against
-a limit of 3% per rail, from sign-off's analysis in so-4. That analysis
+The static drop is 1.82% on VDD (12.7 mV) and 1.45% on VSS (10.2 mV), against
+a limit of 3% per rail, from sign-off's analysis in so-12 (`Releases`_ gives
+the other releases'). That analysis
 assumes that the supply enters ideally at the block's M9 pin straps. The top's
 grid must land on every strap and hold its own drop within its own share,
 outside those 3%.
@@ -235,14 +304,14 @@ The block has twelve chains, with ``scan_in[11:0]``, ``scan_out[11:0]`` and
 ``scan_en`` on the south edge. ``scan_en`` is 0 in the functional mode. In the
 shift mode it is 1, and both clock ports carry the same 100 MHz scan clock.
 The chains are stitched by location after global placement, and the order of
-their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-13 they hold
-the 20,815 flops as follows:
+their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-33 they hold
+the 20,827 flops as follows:
 
 =================================  ==============  =================================
 Chains                             Length (flops)  Output for a bit shifted in
 =================================  ==============  =================================
-0, 2, 4, 7, 9                      1,734           as shifted in
-1, 3, 5, 6, 8, 10, 11              1,735           inverted
+0, 2, 4, 7, 9                      1,735           inverted
+1, 3, 5, 6, 8, 10, 11              1,736           as shifted in
 =================================  ==============  =================================
 
 Every flop is an ``SDFHx1``, which has only a QN output, so every flop inverts
@@ -251,7 +320,7 @@ and the pattern generator must take those inversions from the netlist. The
 lockup latch and the buffer at each ``scan_out`` do not invert.
 
 Chain 11 is the only one that passes from one clock to the other. It holds
-1,529 flops on ``clk``, then the lockup latch ``scan_lockup_11`` on ``clk``,
+1,530 flops on ``clk``, then the lockup latch ``scan_lockup_11`` on ``clk``,
 then the 206 flops on ``csr_clk``. This crossing is why the 20 ps between the
 two clock ports also holds in the shift mode.
 
@@ -267,7 +336,7 @@ Each bank is counted at the specified 2.0 mW at full read and write rate,
 40 mW for the twenty. The kit's Liberty for the macro would give about 9.6 mW
 a bank, so the flow and sign-off read a copy of it made at build time whose
 energies give 2.0 mW. Every power figure of the block rests on that copy,
-including the 108.1 mW at TT of so-4.
+including 1.1's 110.7 mW at TT in so-12.
 
 The drop given under `Supply`_ is static, and no dynamic drop was analysed.
 

@@ -58,3 +58,4 @@ p40-33,2026-12-27,f7dabad,40,final,15.3,0.0,7.1,0,8932,0,35990.4,68680,layout of
 e1,2026-12-27,f7dabad,40,final,5.3,0.0,7.2,0,9095,0,35990.4,70101,layout of release 1.2 with the control fixes from its own netlist with 1.1's flow and settings instead of the metal-only ECO on 1.1; sign-off setup +18.8 ps and hold +6.0 ps
 g9,2026-12-27,f7dabad,40,final,-1.4,-2.6,7.1,0,9423,0,35990.4,70915,layout of release 1.3 with the control fixes; the first try (thresholds chosen by drain_ready) closed drain_ready into the drain's clock gates at -16.0 ps at SS; with drops taken off one cycle late sign-off setup +10.4 ps and hold +6.1 ps
 r2,2026-12-27,f7dabad,40,final,18.1,0.0,7.0,0,2446,0,33854.8,67999,layout of release 1.4 with the control fixes; sign-off setup +23.2 ps and hold +4.3 ps
+so-12,2026-12-27,9f03082,40,signoff,10.4,0.0,4.3,0,,0,35990.4,68680,release run of the control fixes from a fresh clone at one commit from start to end; SIGNOFF PASS acb (31) acb_1650 (32) acb_eco1 (32) acb_r64 (31); own checks passed but r64-views-check (12 fF pass; 7.4 ps on axil_arvalid and axil_rready setup); make exit 1 in 133 min; worst figures over the four releases
