@@ -515,7 +515,12 @@ inputs, ``psum_data`` and ``psum_group``, ``csr_rst_n``, the AXI address,
 data and strobes and ``scan_in``, get a ``BUFx2``, or a ``BUFx4`` where the
 farthest load lies over 60 um from the pin, that the
 repairs size and repeat behind, and the wire from the pin to it is kept from
-them. Inputs that no register reads stay bare. ``clk`` enters through a
+them. Inputs that no register reads stay bare. An output whose driver also feeds
+cells inside the block gets a ``BUFx2`` of its own at its pin, once the layout
+is routed, and the wire from it to the pin is kept from the repairs: the load
+outside then sets the slew of no path inside, which the timing views could not
+show. Every output pin's net joins its driver and the pin alone (``make
+outputs-check``). ``clk`` enters through a
 ``BUFx12f`` at its pin, ahead of the tree's root, and ``csr_clk`` through the
 first of its delay buffers, also at its pin.
 
@@ -634,13 +639,18 @@ Threshold voltage
 Cells are LVT by default. Timing repair may use SLVT on at most 25% of the
 placed standard cells, a cap set for the product's leakage budget.
 
-Once the layout is routed, a cell with 40 ps of setup slack to spare, on its
-own pins and on those of the cells it drives, and whose loads see at most
-150 ps of slew, becomes its RVT twin. The twin has the same footprint and
-pins, so no wire moves, and takes less internal energy per edge, the flop
-about 7% less per clock edge. A swap goes back where a path through or beside
-the cell would end under 20 ps of setup or under the flow's hold margin of
-7 ps, or where its loads would see over 200 ps of slew. Cells on port paths,
+Once the layout is routed, cells with setup slack to spare take a higher
+threshold in three passes: flops to RVT, then the other cells to RVT, then the
+SLVT cells left to LVT. A twin has the same footprint and pins, so no wire
+moves, and takes less internal energy per edge: the flop about 5% less per
+clock edge, an SLVT gate about a fifth less as LVT. A flop, or an SLVT cell
+going to LVT, needs 25 ps of setup slack to spare on its own pins and on those
+of the cells it drives, since a path holds at most two flops and the step to
+LVT is small; a cell going to RVT otherwise needs 40 ps. Its loads may see at
+most 150 ps of slew. A swap goes back where a path through or beside the cell
+ends under 20 ps of setup or under the flow's hold margin of 7 ps and over
+0.5 ps below where it stood before the pass, or where its loads would see over
+200 ps of slew; it touches only the swaps of its own pass. Cells on port paths,
 clock-tree cells, clock gates, latches, tie and spare cells, and the flops on
 the leaf nets of port registers keep their threshold, so the ports' budgets
 and the tree's balance stay as built.

@@ -36,7 +36,7 @@ ECO_VARS = SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_NETLIST) PNR_DIR=$(ECO_PNR_D
   HANDOFF_DIR=$(ECO_DIR)/handoff
 
 ECO_STAGES := synth floorplan place place-timing cts route final final-corners route-gate \
-  floorplan-check slices-check layout-picture
+  floorplan-check slices-check outputs-check layout-picture
 .PHONY: $(ECO_STAGES:%=eco-%)
 
 $(ECO_STAGES:%=eco-%): eco-%: eco-sources
@@ -101,7 +101,7 @@ eco-vt-share: eco-handoff
 	$(MAKE) vt-share $(ECO_HANDOFF)
 
 ECO_CHECKS := eco-bench eco-mutants eco-route-gate eco-equiv eco-xcheck eco-scan-sim eco-views-check \
-  eco-vt-share eco-outline-test eco-floorplan-check eco-slices-check
+  eco-vt-share eco-outline-test eco-floorplan-check eco-slices-check eco-outputs-check
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)

@@ -39,7 +39,8 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/m
   flow/pins.tcl flow/power.tcl flow/slices.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
-.PHONY: floorplan place cts route final final-corners route-gate place-timing placed-picture layout-picture floorplan-check slices-check
+.PHONY: floorplan place cts route final final-corners route-gate place-timing placed-picture layout-picture floorplan-check slices-check \
+  outputs-check
 
 # The netlist and the bank's view are named by the including makefile, after this file.
 .SECONDEXPANSION:
@@ -73,7 +74,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha $(PNR_DIR)/2_3_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 
 $(PNR_DIR)/route.sha: $(PNR_DIR)/cts.sha FORCE
-	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/port_skew.tcl flow/hold_launch.tcl flow/bank_hold.tcl $(ROUTE_HOLD_FILES),$(FLOW_SETTINGS)))
+	$(call write_stamp,$(call hash_of,$(PNR_DIR)/cts.sha flow/setup.tcl flow/route.tcl flow/output_buffers.tcl flow/port_skew.tcl flow/hold_launch.tcl flow/bank_hold.tcl $(ROUTE_HOLD_FILES),$(FLOW_SETTINGS)))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha $(PNR_DIR)/3_cts.odb
 	@echo route: $(PNR_DIR)/4_5_route.log
@@ -174,7 +175,11 @@ floorplan-check: place
 slices-check: route
 	$(PYTHON) flow/check_slices.py --sites $(PNR_DIR)/slices.sites --def $(ROUTED_DEF)
 
-OWN_CHECKS += floorplan-check slices-check
+# Each output pin has a driver of its own on the final layout.
+outputs-check: final
+	$(PYTHON) flow/check_outputs.py --def $(PNR_DIR)/6_final.def
+
+OWN_CHECKS += floorplan-check slices-check outputs-check
 
 # Pictures come from OpenROAD's own viewer, which reads the DEF that each stage writes.
 PICTURE := openroad -no_splash -exit

@@ -151,7 +151,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   puts "input buffer: [$bterm getName]"
   incr input_buffers
 }
-if {$input_buffers} {
+# Outputs whose driver also feeds cells inside: this comes last, so that everything before stands
+# as it would without it.
+source $flow_dir/output_buffers.tcl
+if {$input_buffers || $output_buffers} {
+  global_connect
   detailed_placement
 }
 global_route -end_incremental

@@ -98,7 +98,7 @@ grade-vt-share: grade-handoff
 	$(MAKE) vt-share $(GRADE_HANDOFF)
 
 GRADE_CHECKS := grade-bench grade-equiv grade-xcheck grade-scan-sim grade-views-check grade-vt-share \
-  grade-outline-test grade-floorplan-check grade-slices-check
+  grade-outline-test grade-floorplan-check grade-slices-check grade-outputs-check
 
 grade-checks:
 	$(MAKE) -k $(GRADE_CHECKS)

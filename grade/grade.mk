@@ -45,7 +45,7 @@ $(GRADE_SRC)/composed: $(GRADE_SRC)/inputs.sha
 grade-sources: $(GRADE_SRC)/composed
 
 GRADE_STAGES := synth floorplan place place-timing cts route final final-corners route-gate \
-  floorplan-check slices-check layout-picture
+  floorplan-check slices-check outputs-check layout-picture
 .PHONY: $(GRADE_STAGES:%=grade-%)
 
 $(GRADE_STAGES:%=grade-%): grade-%: kit grade-sources

@@ -46,7 +46,7 @@ R64_VARS = BANK_MACRO=$(R64_BANK) BANK_MODEL=$(R64_BANK_MODEL) SYNTH_DIR=$(R64_D
   BOX_LIMIT=$(R64_BOX_LIMIT) LAYOUT_SETTINGS="$(R64_LAYOUT_SETTINGS)"
 
 R64_STAGES := synth floorplan place place-timing cts route final final-corners route-gate \
-  floorplan-check slices-check layout-picture
+  floorplan-check slices-check outputs-check layout-picture
 .PHONY: $(R64_STAGES:%=r64-%)
 
 $(R64_STAGES:%=r64-%): r64-%: r64-sources
@@ -125,7 +125,7 @@ r64-vt-share: r64-handoff
 	$(MAKE) vt-share $(R64_HANDOFF)
 
 R64_CHECKS := r64-bench r64-equiv r64-xcheck r64-scan-sim r64-views-check r64-vt-share r64-outline-test \
-  r64-floorplan-check r64-slices-check r64-mutants
+  r64-floorplan-check r64-slices-check r64-outputs-check r64-mutants
 
 r64-checks:
 	$(MAKE) -k $(R64_CHECKS)

@@ -56,6 +56,13 @@ folder and are not kept.
      - ``MISS output_max drain_data[7] rise``, +26.3 ps; ``MISS setup psum_data[269] rise``,
        -30.3 ps, and its hold, +27.6 ps (layout p40-32). Release 1.0's views, without boundary
        terms, fail too: 3,689 to 5,361 misses a corner
+   * - ``outputs-check`` (and ``eco-``, ``grade-``, ``r64-outputs-check``)
+     - a release's final DEF
+     - the final DEFs of the release run so-12, before the output buffers: layouts p40-33 (1.1) and
+       r2 (1.4)
+     - ``OUTPUTS FAIL: 10 of 1345 outputs share their driver`` and ``7 of 1344``, each shared
+       output named with its driver and loads (r2: ``axil_rvalid`` from ``_060999_/Y`` with
+       ``_096615_/A2`` and ``_096585_/A1``), exit 1
    * - ``outline-test``
      - the abstract, the OVERLAP layer and a small top placed round the block
      - one pin moved inside the L; an OVERLAP shape over the whole box (``make outline-test-fails``)
@@ -114,10 +121,11 @@ folder and are not kept.
      - 30 mutants of the lines of the control fixes
      - each fails some run (``resets``, ``drain`` or others); the unchanged copy passes first
 
-Sign-off plants seven faults of its own in these checks on every release run (``[[fault]]`` in
+Sign-off plants eight faults of its own in these checks on every release run (``[[fault]]`` in
 ``signoff/acb.toml``): a slice register moved 3 um, a scan chain lengthened past 10%, the SLVT
-share pushed to 30%, the notch moved and a bank write three cycles late, and two more in the RTL:
-a start that ignores the core copy of the CSR reset and a drop counted as transferred at once. The
+share pushed to 30%, the notch moved, an output pin's net given a load inside the block
+(``tests/faults/share_output_driver.py``) and a bank write three cycles late, and two more in the
+RTL: a start that ignores the core copy of the CSR reset and a drop counted as transferred at once. The
 late bank write runs only with ``--release``, since it runs the bench twice. The grade's configuration (``signoff/acb_1650.toml``)
 plants the same four faults of the layout checks in the grade's build folder, a late bank write in
 the grade's RTL, counters that still wrap and the grade's drain counting a drop at once, seven in

@@ -136,3 +136,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drop_counts_at_once.patch"
 fails = "bench"
+
+# an output pin's net that reaches a cell inside the block beside the pin's own buffer
+[[fault]]
+name = "output_driver_shared"
+build = "python3 tests/faults/share_output_driver.py"
+command = "make -o final outputs-check"
+says = "shares its driver"
+needs = ["build/pnr/6_final.def"]
