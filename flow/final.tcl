@@ -15,7 +15,7 @@ source $flow_dir/vt_recover.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_route.spef
 }
-set vt_swapped [recover_vt 40.0 20.0 $::hold_margin]
+set vt_swapped [recover_vt 25.0 40.0 20.0 $::hold_margin]
 
 # Fill and supplies
 #

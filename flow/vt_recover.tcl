@@ -1,7 +1,7 @@
 # Threshold voltage by slack on the routed layout
 #
-# A cell with setup slack to spare becomes its RVT twin, which has the same footprint and pins, so
-# no wire moves. The timer merges the slowest input edge into a cell's output and the flops' clock
+# A cell with setup slack to spare becomes its RVT twin, or an SLVT cell its LVT twin where the RVT
+# one would cost too much; twins have the same footprint and pins, so no wire moves. The timer merges the slowest input edge into a cell's output and the flops' clock
 # pins load their leaf, so a swap goes back wherever a path through or beside it falls under a
 # floor. Port paths and the port registers' leaves keep their cells, because the flow reads input
 # setup up to 12 ps better than sign-off does (p40-27).
@@ -40,7 +40,9 @@ proc vt_load_slew {name} {
   return $worst
 }
 
-proc vt_candidates {min_slack} {
+# Candidates of one kind: LVT and SLVT flops (kind "flops") or other cells (kind "logic") for their
+# RVT twins, or SLVT cells for their LVT twins (kind "slvt")
+proc vt_candidates {kind min_slack} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set picked {}
@@ -66,11 +68,15 @@ proc vt_candidates {min_slack} {
     if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base vt]} {
       continue
     }
+    if {[regexp {^(SDFH|DFF)} $base] != ($kind eq "flops") || ($kind eq "slvt" && $vt ne "SL")
+        || [regexp {^(FILLER|TAPCELL|DECAP)} $base]} {
+      continue
+    }
     if {[regexp {^(ICG|DLL|DHL|TIE)} $base] || [string match spare* [$inst getName]] || [$inst isDoNotTouch]
         || [dict exists $port_cells [string map {\\ {}} [$inst getName]]]} {
       continue
     }
-    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    set twin [$db findMaster ${base}_ASAP7_75t_[expr {$kind eq "slvt" ? "L" : "R"}]]
     if {$twin eq "NULL"} {
       continue
     }
@@ -109,12 +115,28 @@ proc vt_candidates {min_slack} {
   return $picked
 }
 
-# Swapped cells on or beside the paths under a floor go back
-proc vt_revert_paths {swapped_var side floor} {
+# The slack (ps) of each end under a floor, by the end's name
+proc vt_ends_under {side floor} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 50000 \
+                  -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+
+# Swapped cells on or beside the paths under a floor go back, where the path's end stands under
+# the floor and more than half a ps under its slack before the swaps (ends_before). An end that
+# stood under the floor before keeps the swaps beside it while it loses no slack by them.
+proc vt_revert_paths {swapped_var side floor ends_before} {
   upvar $swapped_var swapped
   set touched [dict create]
-  foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 5000 \
+  foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 50000 \
                   -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $ends_before $end] && [get_property $path slack] >= [dict get $ends_before $end] - 0.5} {
+      continue
+    }
     set pins {}
     foreach point [get_property $path points] {
       lappend pins [get_property $point pin]
@@ -158,11 +180,14 @@ proc vt_revert_paths {swapped_var side floor} {
   return $back
 }
 
-proc recover_vt {min_slack setup_floor hold_floor} {
+# One pass over the cells of one kind; reverts touch only the cells that this pass swapped.
+proc vt_recover_pass {kind min_slack setup_floor hold_floor} {
   set setup_before [expr {1e12 * [sta::worst_slack_cmd max]}]
   set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set setup_ends [vt_ends_under max $setup_floor]
+  set hold_ends [vt_ends_under min $hold_floor]
   set swapped [dict create]
-  foreach entry [vt_candidates $min_slack] {
+  foreach entry [vt_candidates $kind $min_slack] {
     lassign $entry inst master twin
     $inst swapMaster $twin
     dict set swapped [$inst getName] [list $inst [[ord::get_db] findMaster $master]]
@@ -183,8 +208,8 @@ proc recover_vt {min_slack setup_floor hold_floor} {
       dict unset swapped $name
     }
     set count_back [llength $back]
-    incr count_back [vt_revert_paths swapped max $setup_floor]
-    incr count_back [vt_revert_paths swapped min $hold_floor]
+    incr count_back [vt_revert_paths swapped max $setup_floor $setup_ends]
+    incr count_back [vt_revert_paths swapped min $hold_floor $hold_ends]
     incr reverted $count_back
     if {$count_back == 0} {
       break
@@ -192,16 +217,26 @@ proc recover_vt {min_slack setup_floor hold_floor} {
   }
   set setup_after [expr {1e12 * [sta::worst_slack_cmd max]}]
   set hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]
-  puts [format "vt recover: %d cells to regular threshold, %d of them back in %d rounds; setup %.1f -> %.1f ps, hold %.1f -> %.1f ps (floors %.1f, %.1f)" \
-    $count $reverted $round $setup_before $setup_after $hold_before $hold_after $setup_floor $hold_floor]
+  puts [format "vt recover, %s: %d cells to a higher threshold, %d of them back in %d rounds; setup %.1f -> %.1f ps, hold %.1f -> %.1f ps (floors %.1f, %.1f)" \
+    $kind $count $reverted $round $setup_before $setup_after $hold_before $hold_after $setup_floor $hold_floor]
   if {$setup_after < min($setup_floor, $setup_before) - 0.5 || $hold_after < min($hold_floor, $hold_before) - 0.5} {
     dict for {name entry} $swapped {
       lassign $entry inst master
       $inst swapMaster $master
     }
     set swapped [dict create]
-    puts [format "vt recover: ends under a floor with no swapped cell on them; every swap went back (setup %.1f, hold %.1f ps)" \
-      [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    puts [format "vt recover, %s: ends under a floor with no swapped cell on them; every swap of the pass went back (setup %.1f, hold %.1f ps)" \
+      $kind [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
   }
   return [dict size $swapped]
+}
+
+# Flops first: a path has at most two of them, so their swaps cost it a few ps and seldom go back,
+# and a flop's clock pin draws several times the power of a gate's. They need flop_slack to spare,
+# the other cells min_slack; these follow, timed with the flops as they then stand.
+proc recover_vt {flop_slack min_slack setup_floor hold_floor} {
+  set total [vt_recover_pass flops $flop_slack $setup_floor $hold_floor]
+  incr total [vt_recover_pass logic $min_slack $setup_floor $hold_floor]
+  incr total [vt_recover_pass slvt $flop_slack $setup_floor $hold_floor]
+  return $total
 }
