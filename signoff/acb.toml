@@ -3,6 +3,12 @@ design = "design.json"
 
 related_clocks = [["clk", "csr_clk"]]
 
+# Power at the workload (TT), each bank counted at 2.0 mW, held to the 110.32 mW that 1.1 drew up to
+# commit 0641e28 until it meets the 108.1 mW of revision 1.0.1, the specification's target
+[[goal]]
+figure = "power_mw"
+max = 110.32
+
 [files]
 synth = "build/synth/acb.v"
 def = "build/pnr/6_final.def"

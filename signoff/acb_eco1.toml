@@ -4,6 +4,12 @@ design = "eco/acb_eco1.json"
 
 related_clocks = [["clk", "csr_clk"]]
 
+# Power at the workload (TT), each bank counted at 2.0 mW, held to the 110.32 mW that 1.2 drew up to
+# commit 0641e28 until it meets the 108.1 mW of revision 1.0.1, the specification's target
+[[goal]]
+figure = "power_mw"
+max = 110.32
+
 [files]
 synth = "build/eco1/synth/acb.v"
 def = "build/eco1/pnr/6_final.def"
