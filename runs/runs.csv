@@ -59,3 +59,18 @@ e1,2026-12-27,f7dabad,40,final,5.3,0.0,7.2,0,9095,0,35990.4,70101,layout of rele
 g9,2026-12-27,f7dabad,40,final,-1.4,-2.6,7.1,0,9423,0,35990.4,70915,layout of release 1.3 with the control fixes; the first try (thresholds chosen by drain_ready) closed drain_ready into the drain's clock gates at -16.0 ps at SS; with drops taken off one cycle late sign-off setup +10.4 ps and hold +6.1 ps
 r2,2026-12-27,f7dabad,40,final,18.1,0.0,7.0,0,2446,0,33854.8,67999,layout of release 1.4 with the control fixes; sign-off setup +23.2 ps and hold +4.3 ps
 so-12,2026-12-27,9f03082,40,signoff,10.4,0.0,4.3,0,,0,35990.4,68680,release run of the control fixes from a fresh clone at one commit from start to end; SIGNOFF PASS acb (31) acb_1650 (32) acb_eco1 (32) acb_r64 (31); own checks passed but r64-views-check (12 fF pass; 7.4 ps on axil_arvalid and axil_rready setup); make exit 1 in 133 min; worst figures over the four releases
+p11,2026-12-27,8e2eec0-dirty,40,final,11.1,0.0,7.2,0,,0,35990.4,68371,1.1 with output buffers at placement and clock leaves of up to 64 registers at a 45 ps aim; 875 leaf buffers and 2120 hold cells but 8491 SLVT cells; sign-off power 111.45 mW; not kept
+x3,2026-12-27,8e2eec0-dirty,40,final,-2.5,-2.5,6.8,0,,0,35990.4,69884,1.1 with output buffers at placement and the builder's own leaves (957 leaf buffers; 3513 hold cells); sign-off power 111.28 mW; not kept
+x1,2026-12-27,8e2eec0-dirty,40,final,12.7,0.0,6.9,0,,0,35990.4,70446,as x3 with the repairs pricing power on random inputs; 4112 hold cells; sign-off power 111.58 mW; not kept
+x4,2026-12-27,8e2eec0-dirty,40,final,-3.9,-3.9,7.0,0,,0,35990.4,69894,as x3 with power recovery after the global-route repair, which the repair took back; sign-off power 111.26 mW; not kept
+x5,2026-12-27,8e2eec0-dirty,40,final,13.6,0.0,7.4,0,,0,35990.4,68389,as p11 with that recovery; sign-off power 111.47 mW; not kept
+x2,2026-12-27,8e2eec0-dirty,40,route,,,,0,,229,35990.4,,as p11 with the repairs pricing power on random inputs; 229 router violations on M6 at x 100 to 110 um y 11 to 23 um after four calls; stopped
+p11r,2026-12-27,8e2eec0-dirty,40,final,7.8,0.0,7.0,0,,0,35990.4,69973,1.1 with so-12's tree and output buffers before global routing; the global-route repair added 1293 cells; sign-off power 111.12 mW; not kept
+e1l,2026-12-27,8e2eec0-dirty,40,final,-4.0,-7.3,7.5,0,,0,35990.4,68637,1.2 with output buffers at placement and leaves of up to 64 at 45 ps; 925 leaf buffers; setup missed in the flow; not kept
+e1r,2026-12-27,8e2eec0-dirty,40,route,,,,0,,107,35990.4,,1.2 with so-12's tree and output buffers before global routing; 107 router violations on M6 near x 75 to 110 um y 10 to 27 um after four calls; stopped
+x6,2026-12-27,8e2eec0-dirty,40,final,15.5,0.0,6.9,0,,0,35990.4,70373,1.2 with the slice gates' leaves rebuilt as two of 64 each and output buffers before global routing; clock 0.9 mW lower but 4010 hold cells; sign-off power 111.29 mW; not kept
+x7,2026-12-27,8e2eec0-dirty,40,final,15.6,0.0,7.0,0,,0,35990.4,70173,1.2 with the slice leaves rebuilt and output buffers at the end of routing; sign-off power 111.62 mW; not kept
+p40-34,2026-12-27,4907702,40,final,15.4,0.0,7.1,0,8932,0,35990.4,68690,layout of release 1.1: p40-33 up to routing with 10 output buffers at the end of routing and thresholds in three passes; sign-off setup +19.8 ps hold +5.5 ps power 110.29 mW
+e2,2026-12-27,4907702,40,final,5.5,0.0,7.2,0,9095,0,35990.4,70108,layout of release 1.2: e1 up to routing with 7 output buffers and thresholds in three passes; sign-off setup +19.2 ps hold +6.1 ps power 111.58 mW (goal 110.32 open)
+g10,2026-12-27,4907702,40,final,-1.2,-2.0,6.9,0,9423,0,35990.4,70922,layout of release 1.3: g9 up to routing with 7 output buffers and thresholds in three passes
+r3,2026-12-27,4907702,40,final,18.7,0.0,7.3,0,2446,0,33854.8,68006,layout of release 1.4: r2 up to routing with 7 output buffers and thresholds in three passes; views check passes with 12 fF on every output (largest gap 1.23 ps at SS on drain_data)
