@@ -24,10 +24,14 @@ PNR_FAST_LIB_FILES = $(call kit_libs,FF) $(MACRO_LIB)
 HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) THREADS=$(THREADS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' \
-  NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
+  NETLIST=$(PNR_NETLIST) SDC_FILE=$(FLOW_SDC) LIB_FILES='$(PNR_LIB_FILES)' \
   FAST_LIB_FILES='$(PNR_FAST_LIB_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) PNR_HOOKS=$(PNR_HOOKS) BANK_MACRO=$(BANK_MACRO)
 
 FLOW_SETTINGS = $(PNR) $(PNR_STAGE) $(THREADS) $(PLACE_DENSITY) $(PNR_LIB_FILES) $(PNR_FAST_LIB_FILES) $(HOLD_DELAY_CELLS)$(if $(LAYOUT_SETTINGS), $(LAYOUT_SETTINGS))
+
+# The netlist that the layout starts from: the release's own, or for a release built on another's
+# layout (1.2), that one's.
+PNR_NETLIST ?= $(NETLIST)
 
 # Settings of a grade's layout, as NAME=value words for the stages' environment, and files that
 # they name for the route stage; none for 1.1.
@@ -46,10 +50,10 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.
 .SECONDEXPANSION:
 
 # Each stage reruns only when the hash of its inputs changes.
-$(PNR_DIR)/floorplan.sha: FORCE | $$(NETLIST) $$(MACRO_LIB)
-	$(call write_stamp,$(call hash_of,$(FLOORPLAN_SCRIPTS) $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(MACRO_LIB) $(PNR_HOOKS) tools/pnr.mk,$(FLOW_SETTINGS)))
+$(PNR_DIR)/floorplan.sha: FORCE | $$(PNR_NETLIST) $$(MACRO_LIB)
+	$(call write_stamp,$(call hash_of,$(FLOORPLAN_SCRIPTS) $(PNR_NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(MACRO_LIB) $(PNR_HOOKS) tools/pnr.mk,$(FLOW_SETTINGS)))
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha | $$(NETLIST) $$(MACRO_LIB)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha | $$(PNR_NETLIST) $$(MACRO_LIB)
 	@echo floorplan: $(PNR_DIR)/1_floorplan.log
 	@$(FLOW_ENV) $(PNR_STAGE) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null
 

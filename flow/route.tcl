@@ -154,7 +154,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Outputs whose driver also feeds cells inside: this comes last, so that everything before stands
 # as it would without it.
 source $flow_dir/output_buffers.tcl
-if {$input_buffers || $output_buffers} {
+# A release built on another's layout adds its gates here (ROUTE_PATCH, flow/eco_gates.tcl).
+set ::eco_gate_count 0
+if {[info exists ::env(ROUTE_PATCH)] && $::env(ROUTE_PATCH) ne ""} {
+  source $flow_dir/eco_gates.tcl
+}
+if {$input_buffers || $output_buffers || $::eco_gate_count} {
   global_connect
   detailed_placement
 }
