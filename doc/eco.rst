@@ -2,9 +2,9 @@
 Silkworm-ACB revision 1.2
 ==========================
 
-Revision 1.2 changes two things of release 1.1 in the CSR block. It is laid
-out from its own netlist with 1.1's floorplan and flow settings, and keeps
-1.1's outline, pins and pin order, so the NPU top's floorplan stays.
+Revision 1.2 changes two things of release 1.1 in the CSR block. It is built
+on 1.1's layout, with 38 gates added at the end of routing, and keeps 1.1's
+outline, pins and pin order, so the NPU top's floorplan stays.
 
 The change
 ==========
@@ -48,8 +48,25 @@ The sticky bits take ``result_dropped``, ``start_refused`` and
 unchanged.
 
 The patched RTL is synthesized by the unchanged synthesis script into its own
-netlist, ``build/eco1/synth/acb.v``, which 1.1's flow lays out into
-``build/eco1/pnr`` (``make eco-final``).
+netlist, ``build/eco1/synth/acb.v``, which sign-off and the bench read. The
+layout is 1.1's: ``make eco-final`` runs 1.1's flow on 1.1's netlist into
+``build/eco1/pnr``, which comes out as 1.1's layout up to the end of routing,
+and there adds the 38 gates of ``eco/eco1_gates.tcl`` (``flow/eco_gates.tcl``)
+inside an incremental global route, before the last detailed route. They read
+only register outputs, the clock-gate enables and the result register's D
+inputs, all by the RTL's names:
+
+* each counter's clock-gate enable becomes ``enable & (~all_ones | clear |
+  ~core_csr_rst_n)``, which equals 1.2's ``(event & ~all_ones) | clear |
+  ~core_csr_rst_n``; ``all_ones`` comes from the counter's QN outputs, and
+  ``clear`` from ``write_pulse``, ``write_seen`` and ``write_word``;
+* bits 8 and 9 of the read data take the ID word's select, ``read_word ==
+  0``: bit 8 is cleared and bit 9 set by it.
+
+The equivalence check (``make eco-equiv``) proves the final netlist equal to
+1.2's RTL. 1.2 then draws what 1.1 draws: a layout of its own, from its own
+netlist, drew about 1.3 mW more at the workload, from its clock tree and hold
+repair (``runs/drivers-and-power.rst``).
 
 Sign-off
 ========

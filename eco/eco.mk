@@ -1,8 +1,10 @@
-# Revision 1.2: saturating event counters and IDENT 0xACB002, laid out with release 1.1's settings
+# Revision 1.2: saturating event counters and IDENT 0xACB002, built on release 1.1's layout
 #
 # The testbench additions and the patches in eco/ are applied to a copy of rtl/ and tb/ under
-# $(ECO_DIR)/src. Synthesis, the flow and the own checks are 1.1's, run by a second make with 1.2's
-# folders and files.
+# $(ECO_DIR)/src, which 1.2's own synthesis, bench and checks read. Its layout is 1.1's: the flow
+# runs on 1.1's netlist with 1.1's settings, and at the end of routing adds the gates of
+# eco/eco1_gates.tcl, which make 1.1's netlist into 1.2's (flow/eco_gates.tcl). The equivalence
+# check proves the final netlist equal to 1.2's RTL.
 
 ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
@@ -31,15 +33,17 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 eco-sources: $(ECO_SRC)/applied
 
-# synthesis and layout, with the script and settings of 1.1
+# 1.2's synthesis, with the script and settings of 1.1, and the layout from 1.1's netlist
+ECO_GATES := eco/eco1_gates.tcl
 ECO_VARS = SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_NETLIST) PNR_DIR=$(ECO_PNR_DIR) RTL_FILES='$(ECO_RTL_FILES)' \
-  HANDOFF_DIR=$(ECO_DIR)/handoff
+  HANDOFF_DIR=$(ECO_DIR)/handoff PNR_NETLIST=$(NETLIST) LAYOUT_SETTINGS="ROUTE_PATCH=$(ECO_GATES)" \
+  ROUTE_HOLD_FILES="$(ECO_GATES) flow/eco_gates.tcl"
 
 ECO_STAGES := synth floorplan place place-timing cts route final final-corners route-gate \
   floorplan-check slices-check outputs-check layout-picture
 .PHONY: $(ECO_STAGES:%=eco-%)
 
-$(ECO_STAGES:%=eco-%): eco-%: eco-sources
+$(ECO_STAGES:%=eco-%): eco-%: eco-sources $(NETLIST)
 	$(MAKE) $* $(ECO_VARS)
 
 # the testbench on the patched RTL: every plusargs entry of the ECO's design file, as tb/bench.mk

@@ -113,6 +113,33 @@ Goal                     at most 110.32  at most 110.32
 =======================  ==============  ==============
 
 1.1 meets its goal. 1.2 does not: its own layout stays about 1.3 mW above 1.1's, and no change to
-the flow that left 1.1 where it was closed that gap in these runs. Its goal stays open in
-``signoff/pending``; the mend is to build 1.2 on 1.1's routed layout again, as a change of
-netlist, as it was up to commit 0641e28.
+the flow that left 1.1 where it was closed that gap in these runs. The release run so-13 signed
+off 1.1, 1.3 and 1.4 on these layouts, with 1.2's goal open.
+
+1.2 on 1.1's layout
+-------------------
+
+1.2 differs from 1.1 in three clock-gate enables and two bits of the ID word, all in the CSR
+block. Its layout e3 is 1.1's: the flow runs on 1.1's netlist, comes out as p40-34 up to the end of
+routing (the clock-tree database is the same file), and there adds 38 gates
+(``eco/eco1_gates.tcl``, placed by ``flow/eco_gates.tcl`` where the pins they read stand, inside
+an incremental global route). Each enable becomes ``enable & (~all_ones | clear |
+~core_csr_rst_n)``, from the counters' QN outputs and the write-slot registers; bits 8 and 9 of
+the read data take the select of word 0 from ``read_word``. Everything the gates read is a
+register output, a clock-gate enable or a D input, named as in the RTL.
+
+=========================================  ===========================
+Figure                                     1.2 (e3)
+=========================================  ===========================
+Placed cells after routing                 68,728 (p40-34 and 38)
+Flow's slack at SS setup / FF hold         +15.4 / +7.1 ps
+Equivalence of the final netlist           proved equal to 1.2's RTL
+Sign-off: power at the workload            110.29 mW (goal at most 110.32)
+Sign-off: setup / hold                     +19.8 / +5.5 ps
+Router violations                          0
+=========================================  ===========================
+
+These are from the development build (``signoff run --only power,slack,electrical``, the flow
+and the equivalence check); the layout built once with four threads and once with eight came
+out bit for bit the same. 1.1's layout, built again with the hook in place, is p40-34 bit for bit.
+A release run of 1.2 on e3 is still to come.
