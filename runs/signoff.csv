@@ -36,18 +36,18 @@ acb_eco1,bench_cycles,3485
 acb_eco1,bench_done_latency_cycles,7
 acb_eco1,bench_lane_rate,1
 acb_eco1,bench_latency_cycles,8
-acb_eco1,cell_area_um2,12488.3
+acb_eco1,cell_area_um2,12374.6
 acb_eco1,core_area_um2,35990.4
 acb_eco1,die_area_um2,36846.6
 acb_eco1,excepted_endpoints,0
 acb_eco1,exceptions,2
-acb_eco1,hold_slack_ns,0.005998
+acb_eco1,hold_slack_ns,0.005482
 acb_eco1,period_ns,0.666667
-acb_eco1,power_mw,111.874
-acb_eco1,setup_slack_ns,0.018805
+acb_eco1,power_mw,110.292
+acb_eco1,setup_slack_ns,0.019802
 acb_eco1,synth_cells,58163
 acb_eco1,timed_endpoints,89502
-acb_eco1,wire_length_um,736067
+acb_eco1,wire_length_um,729616
 acb_r64,bench_cycles,3485
 acb_r64,bench_done_latency_cycles,7
 acb_r64,bench_lane_rate,1
