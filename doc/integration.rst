@@ -10,10 +10,10 @@ cycle-level rules are in *Silkworm-ACB interface*, and its architecture,
 floorplan and grid in *Silkworm-ACB specification*.
 
 Unless another run is named, the figures below are release 1.1's, from the
-release run so-12 on layout p40-33 (*so-12: release run of the control
-fixes*), where every check of sign-off passed in both modes at SS, TT and FF.
-The same run signed off releases 1.2, 1.3 and 1.4, and `Releases`_ gives the
-figures of each.
+release run so-13 on layout p40-34 (*so-13: release run of the output buffers
+and threshold passes*), where every check of sign-off passed in both modes at
+SS, TT and FF. The same run signed off releases 1.3 and 1.4, and `Releases`_
+gives the figures of each.
 
 Releases
 ========
@@ -22,7 +22,10 @@ The four releases share the interface, the edges of the L and the pin order.
 1.2 and 1.3 keep 1.1's outline and pins, and 1.4 has a smaller L with one pin
 fewer, so the top gives it a slot of its own. Each release's lane note in
 ``handoff/`` places its banks and pins. The figures below come from the
-release run so-12, which signed off all four as they stand. The insertion
+release run so-13, which signed off 1.1, 1.3 and 1.4 as they stand. Its 1.2
+was layout e2, which missed its power goal; 1.2 is now 1.1's layout with 38
+gates added at the end of routing (e3), whose clock tree and port registers
+are 1.1's database, and whose own figures come with its release run. The insertion
 delay is the mean clock arrival at the port registers, and the distance is
 the largest of any port register from that mean, against a limit of a twentieth
 of its clock's period.
@@ -31,10 +34,10 @@ of its clock's period.
    :header-rows: 1
 
    * - Figure
-     - 1.1 (layout p40-33)
-     - 1.2 (layout e1)
-     - 1.3 (layout g9)
-     - 1.4 (layout r2)
+     - 1.1 (layout p40-34)
+     - 1.2 (layout e2)
+     - 1.3 (layout g10)
+     - 1.4 (layout r3)
    * - ``clk``, ``csr_clk`` period
      - 666.667, 1,333.333 ps
      - 666.667, 1,333.333 ps
@@ -46,30 +49,30 @@ of its clock's period.
      - 272.7, 242.4, 303.0, 666.7 ps; ``csr_rst_n`` and ``irq`` timed against ``clk``
      - 300, 267, 333, 733 ps
    * - Insertion delay of ``clk`` at SS / TT / FF
-     - 288.3 / 213.2 / 170.2 ps
-     - 283.5 / 210.9 / 169.8 ps
-     - 305.2 / 224.7 / 178.5 ps
-     - 279.3 / 207.6 / 167.0 ps
+     - 288.2 / 213.2 / 170.1 ps
+     - 283.4 / 210.9 / 169.8 ps
+     - 305.1 / 224.6 / 178.5 ps
+     - 279.3 / 207.5 / 166.9 ps
    * - Insertion delay of ``csr_clk`` at SS / TT / FF
      - 288.7 / 212.6 / 167.7 ps
-     - 297.7 / 219.0 / 172.6 ps
+     - 297.8 / 219.0 / 172.6 ps
      - 314.5 / 231.2 / 182.0 ps
      - 291.9 / 214.7 / 169.3 ps
    * - Port registers' largest distance from the mean, ``clk``, SS / TT / FF
-     - 22.9 / 18.5 / 16.7 ps
-     - 17.7 / 15.5 / 14.7 ps
-     - 12.7 / 11.7 / 11.3 ps
-     - 15.9 / 12.0 / 11.4 ps
+     - 23.0 / 18.5 / 16.8 ps
+     - 17.7 / 15.5 / 14.6 ps
+     - 12.6 / 11.6 / 11.3 ps
+     - 15.8 / 11.9 / 11.5 ps
    * - Port registers' largest distance from the mean, ``csr_clk``, SS / TT / FF
      - 5.8 / 4.1 / 3.4 ps
      - 5.3 / 3.4 / 3.0 ps
      - 4.1 / 3.5 / 3.1 ps
      - 3.2 / 2.6 / 2.3 ps
    * - Static drop, VDD / VSS
-     - 1.82% (12.7 mV) / 1.45% (10.2 mV)
-     - 1.50% (10.5 mV) / 1.34% (9.3 mV)
-     - 1.66% (11.6 mV) / 1.47% (10.3 mV)
-     - 1.39% (9.8 mV) / 1.55% (10.8 mV)
+     - 1.81% (12.7 mV) / 1.45% (10.1 mV)
+     - 1.49% (10.5 mV) / 1.33% (9.3 mV)
+     - 1.66% (11.6 mV) / 1.46% (10.2 mV)
+     - 1.39% (9.7 mV) / 1.54% (10.8 mV)
    * - Outline
      - 252.72 x 145.80 um less a 126.36 x 72.36 um notch
      - 1.1's
@@ -172,7 +175,7 @@ corner. The notch runs from (126.36, 73.44) to the north-east corner
 wide over the full height and a south leg 73.44 um high under the notch.
 
 The 2,714 signal pins lie on four edges. The counts are those of layout
-p40-33. The floorplan places the pins, so they are the same in every layout
+p40-34. The floorplan places the pins, so they are the same in every layout
 of this floorplan.
 
 .. list-table::
@@ -227,8 +230,8 @@ west leg run from y = 1.07 to 144.73 um, and the 12 over the south leg's east
 part stop at 72.44 um, under the notch. The grid below them is described in
 *Silkworm-ACB specification*, section Power grid and layers.
 
-The static drop is 1.82% on VDD (12.7 mV) and 1.45% on VSS (10.2 mV), against
-a limit of 3% per rail, from sign-off's analysis in so-12 (`Releases`_ gives
+The static drop is 1.81% on VDD (12.7 mV) and 1.45% on VSS (10.1 mV), against
+a limit of 3% per rail, from sign-off's analysis in so-13 (`Releases`_ gives
 the other releases'). That analysis
 assumes that the supply enters ideally at the block's M9 pin straps. The top's
 grid must land on every strap and hold its own drop within its own share,
@@ -304,7 +307,7 @@ The block has twelve chains, with ``scan_in[11:0]``, ``scan_out[11:0]`` and
 ``scan_en`` on the south edge. ``scan_en`` is 0 in the functional mode. In the
 shift mode it is 1, and both clock ports carry the same 100 MHz scan clock.
 The chains are stitched by location after global placement, and the order of
-their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-33 they hold
+their flops is recorded in ``build/pnr/scan_chains.txt``. In p40-34 they hold
 the 20,827 flops as follows:
 
 =================================  ==============  =================================
@@ -336,7 +339,7 @@ Each bank is counted at the specified 2.0 mW at full read and write rate,
 40 mW for the twenty. The kit's Liberty for the macro would give about 9.6 mW
 a bank, so the flow and sign-off read a copy of it made at build time whose
 energies give 2.0 mW. Every power figure of the block rests on that copy,
-including 1.1's 110.7 mW at TT in so-12.
+including 1.1's 110.3 mW at TT in so-13.
 
 The drop given under `Supply`_ is static, and no dynamic drop was analysed.
 
@@ -440,6 +443,16 @@ clock-to-output slope of ``drain_data[1064]``) and within 0.6 ps with either
 driver, at every corner. The check fails on a view with one clock-to-output
 arc 10% slow, and on one whose ``psum_data[269]`` pin still carries the 32 fF
 of wire that its port buffer hides (``make views-check-fails``).
+
+A load on an output can only agree so if it sets the slew of no path inside
+the block. Every output pin has a driver of its own: where synthesis and the
+repairs left the driver also feeding cells inside, the flow puts a buffer at
+the pin (*Silkworm-ACB specification*, section Pins), and ``make
+outputs-check`` holds every release to it. Without it the derivative's layout
+r2 parted from its views with 12 fF by up to 7.4 ps, on the setup of
+``axil_arvalid`` and ``axil_rready``, whose paths shared a gate with the
+``axil_rvalid`` driver. In the release run so-13 every release's views agree
+within 1.59 ps with 12 fF, and the inputs' figures within 0.01 ps.
 
 Other drivers
 -------------

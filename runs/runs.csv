@@ -75,3 +75,4 @@ e2,2026-12-27,4907702,40,final,5.5,0.0,7.2,0,9095,0,35990.4,70108,layout of rele
 g10,2026-12-27,4907702,40,final,-1.2,-2.0,6.9,0,9423,0,35990.4,70922,layout of release 1.3: g9 up to routing with 7 output buffers and thresholds in three passes
 r3,2026-12-27,4907702,40,final,18.7,0.0,7.3,0,2446,0,33854.8,68006,layout of release 1.4: r2 up to routing with 7 output buffers and thresholds in three passes; views check passes with 12 fF on every output (largest gap 1.23 ps at SS on drain_data)
 e3,2026-12-27,0fe1b48-dirty,40,final,15.4,0.0,7.1,0,8932,0,35990.4,68728,layout of release 1.2 on 1.1's: p40-34 up to the end of routing and 38 gates of eco/eco1_gates.tcl; final netlist proved equal to 1.2's RTL; sign-off (power slack electrical) power 110.29 mW setup +19.8 ps hold +5.5 ps; views check passes at 12 fF
+so-13,2026-12-27,0fe1b48,40,signoff,10.7,0.0,4.5,0,,0,35990.4,68690,release run of the output buffers and threshold passes from a fresh clone at one commit from start to end; SIGNOFF PASS acb (31) acb_1650 (32) acb_r64 (31); SIGNOFF FAIL acb_eco1 on its power goal (e2 111.58 mW against 110.32; 31 other checks passed); own checks all passed; make exit 1 in 138 min; worst figures over the four releases

@@ -3,7 +3,8 @@ Layout runs
 
 ``runs/runs.csv`` has one row for each run of the flow on a layout (p32-N at 32 lanes, p40-N at 40,
 e1-N for the ECO stage of revision 1.2 on 1.1's layout, eN for 1.2's own layouts, gN for the
-1,650 MHz grade of release 1.3 and rN for the 64-row derivative of release 1.4) and one for
+1,650 MHz grade of release 1.3 and rN for the 64-row derivative of release 1.4; p11, e1l, e1r and
+xN for the trials on the output buffers and power in ``runs/drivers-and-power.rst``) and one for
 each sign-off run (so-N). A run that decided something has a record of its own beside
 the table. The rows are written by hand from the flow's summaries and logs, and a figure that the
 run never reached is left empty.
