@@ -1,6 +1,6 @@
 # Metal-only ECO stage of revision 1.2 on release 1.1's routed layout
 #
-# The Makefile does not include this file: 1.2 has a layout of its own (eco/eco.mk). The stage
+# The Makefile does not include this file; eco/eco.mk builds 1.2. The stage
 # rewired spare cells of 1.1's final database for eco/eco1_changes.tcl, whose net names are those of
 # 1.1's netlist at the commit that README.rst names. It needs the variables of eco/eco.mk.
 
