@@ -10,10 +10,10 @@ cycle-level rules are in *Silkworm-ACB interface*, and its architecture,
 floorplan and grid in *Silkworm-ACB specification*.
 
 Unless another run is named, the figures below are release 1.1's, from the
-release run so-13 on layout p40-34 (*so-13: release run of the output buffers
-and threshold passes*), where every check of sign-off passed in both modes at
-SS, TT and FF. The same run signed off releases 1.3 and 1.4, and `Releases`_
-gives the figures of each.
+release run so-14 on layout p40-34 (*so-14: release run of releases 1.1 to
+1.4, 1.2 on 1.1's layout*), where every check of sign-off passed in both modes
+at SS, TT and FF. The same run signed off releases 1.2, 1.3 and 1.4, and
+`Releases`_ gives the figures of each.
 
 Releases
 ========
@@ -22,10 +22,10 @@ The four releases share the interface, the edges of the L and the pin order.
 1.2 and 1.3 keep 1.1's outline and pins, and 1.4 has a smaller L with one pin
 fewer, so the top gives it a slot of its own. Each release's lane note in
 ``handoff/`` places its banks and pins. The figures below come from the
-release run so-13, which signed off 1.1, 1.3 and 1.4 as they stand. Its 1.2
-was layout e2, which missed its power goal; 1.2 is now 1.1's layout with 38
-gates added at the end of routing (e3), whose clock tree and port registers
-are 1.1's database, and whose own figures come with its release run. The insertion
+release run so-14, which signed off the four releases as they stand. 1.2 is
+1.1's layout with 38 gates added at the end of routing (e3), so its clock tree
+and port registers are 1.1's, and its clock figures below differ from 1.1's by
+0.1 ps at most. The insertion
 delay is the mean clock arrival at the port registers, and the distance is
 the largest of any port register from that mean, against a limit of a twentieth
 of its clock's period.
@@ -35,7 +35,7 @@ of its clock's period.
 
    * - Figure
      - 1.1 (layout p40-34)
-     - 1.2 (layout e2)
+     - 1.2 (layout e3)
      - 1.3 (layout g10)
      - 1.4 (layout r3)
    * - ``clk``, ``csr_clk`` period
@@ -50,27 +50,27 @@ of its clock's period.
      - 300, 267, 333, 733 ps
    * - Insertion delay of ``clk`` at SS / TT / FF
      - 288.2 / 213.2 / 170.1 ps
-     - 283.4 / 210.9 / 169.8 ps
+     - 288.3 / 213.2 / 170.2 ps
      - 305.1 / 224.6 / 178.5 ps
      - 279.3 / 207.5 / 166.9 ps
    * - Insertion delay of ``csr_clk`` at SS / TT / FF
      - 288.7 / 212.6 / 167.7 ps
-     - 297.8 / 219.0 / 172.6 ps
+     - 288.8 / 212.6 / 167.7 ps
      - 314.5 / 231.2 / 182.0 ps
      - 291.9 / 214.7 / 169.3 ps
    * - Port registers' largest distance from the mean, ``clk``, SS / TT / FF
      - 23.0 / 18.5 / 16.8 ps
-     - 17.7 / 15.5 / 14.6 ps
+     - 23.0 / 18.5 / 16.8 ps
      - 12.6 / 11.6 / 11.3 ps
      - 15.8 / 11.9 / 11.5 ps
    * - Port registers' largest distance from the mean, ``csr_clk``, SS / TT / FF
      - 5.8 / 4.1 / 3.4 ps
-     - 5.3 / 3.4 / 3.0 ps
+     - 5.7 / 4.1 / 3.4 ps
      - 4.1 / 3.5 / 3.1 ps
      - 3.2 / 2.6 / 2.3 ps
    * - Static drop, VDD / VSS
      - 1.81% (12.7 mV) / 1.45% (10.1 mV)
-     - 1.49% (10.5 mV) / 1.33% (9.3 mV)
+     - 1.81% (12.7 mV) / 1.45% (10.1 mV)
      - 1.66% (11.6 mV) / 1.46% (10.2 mV)
      - 1.39% (9.7 mV) / 1.54% (10.8 mV)
    * - Outline
@@ -231,7 +231,7 @@ part stop at 72.44 um, under the notch. The grid below them is described in
 *Silkworm-ACB specification*, section Power grid and layers.
 
 The static drop is 1.81% on VDD (12.7 mV) and 1.45% on VSS (10.1 mV), against
-a limit of 3% per rail, from sign-off's analysis in so-13 (`Releases`_ gives
+a limit of 3% per rail, from sign-off's analysis in so-14 (`Releases`_ gives
 the other releases'). That analysis
 assumes that the supply enters ideally at the block's M9 pin straps. The top's
 grid must land on every strap and hold its own drop within its own share,
@@ -339,7 +339,7 @@ Each bank is counted at the specified 2.0 mW at full read and write rate,
 40 mW for the twenty. The kit's Liberty for the macro would give about 9.6 mW
 a bank, so the flow and sign-off read a copy of it made at build time whose
 energies give 2.0 mW. Every power figure of the block rests on that copy,
-including 1.1's 110.3 mW at TT in so-13.
+including 1.1's 110.3 mW at TT in so-14.
 
 The drop given under `Supply`_ is static, and no dynamic drop was analysed.
 
@@ -451,7 +451,7 @@ the pin (*Silkworm-ACB specification*, section Pins), and ``make
 outputs-check`` holds every release to it. Without it the derivative's layout
 r2 parted from its views with 12 fF by up to 7.4 ps, on the setup of
 ``axil_arvalid`` and ``axil_rready``, whose paths shared a gate with the
-``axil_rvalid`` driver. In the release run so-13 every release's views agree
+``axil_rvalid`` driver. In the release run so-14 every release's views agree
 within 1.59 ps with 12 fF, and the inputs' figures within 0.01 ps.
 
 Other drivers
@@ -461,8 +461,9 @@ In release 1.0.1 the long ``psum_data`` wires ran bare from the pins, and the
 views, exact with a ``BUFx4_ASAP7_75t_L`` on the inputs, parted from the
 layout by up to 11 ps with a ``BUFx2`` or a ``BUFx12`` (*Release 1.0.1*,
 "Other drivers"). With a buffer at every pin, ``views-check`` holds both
-drivers to the same bounds as the specified one, and they agree within 0.6 ps,
-so the top may drive the inputs with a ``BUFx2``, a ``BUFx4`` or a ``BUFx12``
+drivers to the same bounds as the specified one. In so-14 they agree within
+0.46 ps in 1.1 and 1.2, 0.33 ps in 1.4 and 1.39 ps in 1.3 (the hold figure of
+``csr_rst_n`` at SS behind a ``BUFx12``), so the top may drive the inputs with a ``BUFx2``, a ``BUFx4`` or a ``BUFx12``
 without a margin of its own; other drivers were not tried. ``make views-drivers`` still times the SS view and
 the layout with other drivers and loads, ``BUFx4_ASAP7_75t_L`` with 40 fF on
 every output among them.

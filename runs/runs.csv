@@ -62,7 +62,7 @@ so-12,2026-12-27,9f03082,40,signoff,10.4,0.0,4.3,0,,0,35990.4,68680,release run 
 p11,2026-12-27,8e2eec0-dirty,40,final,11.1,0.0,7.2,0,,0,35990.4,68371,1.1 with output buffers at placement and clock leaves of up to 64 registers at a 45 ps aim; 875 leaf buffers and 2120 hold cells but 8491 SLVT cells; sign-off power 111.45 mW; not kept
 x3,2026-12-27,8e2eec0-dirty,40,final,-2.5,-2.5,6.8,0,,0,35990.4,69884,1.1 with output buffers at placement and the builder's own leaves (957 leaf buffers; 3513 hold cells); sign-off power 111.28 mW; not kept
 x1,2026-12-27,8e2eec0-dirty,40,final,12.7,0.0,6.9,0,,0,35990.4,70446,as x3 with the repairs pricing power on random inputs; 4112 hold cells; sign-off power 111.58 mW; not kept
-x4,2026-12-27,8e2eec0-dirty,40,final,-3.9,-3.9,7.0,0,,0,35990.4,69894,as x3 with power recovery after the global-route repair, which the repair took back; sign-off power 111.26 mW; not kept
+x4,2026-12-27,8e2eec0-dirty,40,final,-3.9,-3.9,7.0,0,,0,35990.4,69894,as x3 with power recovery after the global-route repair; the repair took it back; sign-off power 111.26 mW; not kept
 x5,2026-12-27,8e2eec0-dirty,40,final,13.6,0.0,7.4,0,,0,35990.4,68389,as p11 with that recovery; sign-off power 111.47 mW; not kept
 x2,2026-12-27,8e2eec0-dirty,40,route,,,,0,,229,35990.4,,as p11 with the repairs pricing power on random inputs; 229 router violations on M6 at x 100 to 110 um y 11 to 23 um after four calls; stopped
 p11r,2026-12-27,8e2eec0-dirty,40,final,7.8,0.0,7.0,0,,0,35990.4,69973,1.1 with so-12's tree and output buffers before global routing; the global-route repair added 1293 cells; sign-off power 111.12 mW; not kept
@@ -76,3 +76,4 @@ g10,2026-12-27,4907702,40,final,-1.2,-2.0,6.9,0,9423,0,35990.4,70922,layout of r
 r3,2026-12-27,4907702,40,final,18.7,0.0,7.3,0,2446,0,33854.8,68006,layout of release 1.4: r2 up to routing with 7 output buffers and thresholds in three passes; views check passes with 12 fF on every output (largest gap 1.23 ps at SS on drain_data)
 e3,2026-12-27,0fe1b48-dirty,40,final,15.4,0.0,7.1,0,8932,0,35990.4,68728,layout of release 1.2 on 1.1's: p40-34 up to the end of routing and 38 gates of eco/eco1_gates.tcl; final netlist proved equal to 1.2's RTL; sign-off (power slack electrical) power 110.29 mW setup +19.8 ps hold +5.5 ps; views check passes at 12 fF
 so-13,2026-12-27,0fe1b48,40,signoff,10.7,0.0,4.5,0,,0,35990.4,68690,release run of the output buffers and threshold passes from a fresh clone at one commit from start to end; SIGNOFF PASS acb (31) acb_1650 (32) acb_r64 (31); SIGNOFF FAIL acb_eco1 on its power goal (e2 111.58 mW against 110.32; 31 other checks passed); own checks all passed; make exit 1 in 138 min; worst figures over the four releases
+so-14,2026-12-27,282f357,40,signoff,10.7,0.0,4.5,0,,0,35990.4,68690,release run of the four releases with 1.2 on e3 (p40-34 and 38 gates) from a fresh clone at one commit from start to end; SIGNOFF PASS acb (31) acb_eco1 (32) acb_1650 (32) acb_r64 (31); own checks all passed; make exit 0 in 149 min; worst figures over the four releases
