@@ -142,4 +142,5 @@ Router violations                          0
 These are from the development build (``signoff run --only power,slack,electrical``, the flow
 and the equivalence check); the layout built once with four threads and once with eight came
 out bit for bit the same. 1.1's layout, built again with the hook in place, is p40-34 bit for bit.
-A release run of 1.2 on e3 is still to come.
+The release run so-14 (commit 282f357) built e3 again bit for bit and signed 1.2 off on it, with
+the same figures (``runs/so-14.rst``).
